@@ -1,0 +1,87 @@
+// 512x16 SRAM wrapper
+module vdec_sram_512x16 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        req,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [15:0] wdata,
+  input  logic [15:0] bmask,
+  output logic [15:0] rdata
+);
+
+  // input registers
+  logic        req_q;
+  logic        we_q;
+  logic [8:0]  addr_q;
+  logic [15:0] wdata_q;
+  logic [15:0] bmask_q;
+  logic        read_q;
+
+  always_ff @(posedge clk) begin
+    req_q   <= req;
+    we_q    <= we;
+    addr_q  <= addr;
+    wdata_q <= wdata;
+    bmask_q <= bmask;
+  end
+
+  // hold delay on every registered macro input
+  logic        men_d;
+  logic        wen_d;
+  logic        ren_d;
+  logic [8:0]  addr_d;
+  logic [15:0] din_d;
+  logic [15:0] bm_d;
+
+  sg13g2_dlygate4sd3_1 u_dly_men (.A(req_q & ~scan_en), .X(men_d));
+  sg13g2_dlygate4sd3_1 u_dly_wen (.A(we_q), .X(wen_d));
+  sg13g2_dlygate4sd3_1 u_dly_ren (.A(~we_q), .X(ren_d));
+
+  for (genvar i = 0; i < 9; i++) begin : g_addr
+    sg13g2_dlygate4sd3_1 u_dly (.A(addr_q[i]), .X(addr_d[i]));
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_din
+    sg13g2_dlygate4sd3_1 u_dly (.A(wdata_q[i]), .X(din_d[i]));
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_bm
+    sg13g2_dlygate4sd3_1 u_dly (.A(bmask_q[i]), .X(bm_d[i]));
+  end
+
+  // macro
+  logic [15:0] dout;
+
+  RM_IHPSG13_1P_512x16_c2_bm_bist macro (
+    .A_CLK       (clk),
+    .A_MEN       (men_d),
+    .A_WEN       (wen_d),
+    .A_REN       (ren_d),
+    .A_ADDR      (addr_d),
+    .A_DIN       (din_d),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (bm_d),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0)
+  );
+
+  // read data register, loaded the cycle after a read
+  always_ff @(posedge clk) begin
+    read_q <= req_q & ~we_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
