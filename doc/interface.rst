@@ -361,10 +361,12 @@ Coefficient packets pair with headers in order, skipping headers with no coded b
 - a header word while six headers are outstanding,
 - a coefficient packet while no header with coded blocks is outstanding,
 - a coefficient count that differs from the header's,
-- a header before the first configuration after the core reset,
-- an unknown packet type, plane or IMODE, an exhausted bitplane payload, a bitplane packet after a header of the same picture, a B macroblock with no direction, or an MBX or MBY out of order.
+- a header or bitplane packet before the first configuration after the core reset,
+- a configuration packet while a header is outstanding, which would otherwise wait at the barrier for ever,
+- an unknown packet type, plane or IMODE, a bitplane packet after a header of the same picture, a B macroblock with no direction, or an MBX or MBY out of order,
+- a bitplane payload that is exhausted before the plane is complete, or a Norm-6 code word that the code table does not hold.
 
-On a protocol error ``cmd_fault`` rises in the cycle after the offending word, ``cmd_ready`` stays low until the core reset, and the word is not accepted. Packets accepted before it complete normally. Only the core reset clears ``cmd_fault``.
+On a protocol error ``cmd_fault`` rises in the cycle after the offending word is presented, ``cmd_ready`` stays low until the core reset, and the word is not accepted. A bitplane packet is accepted whole, and the word after it waits until the plane is decoded. If the packet is faulty, ``cmd_fault`` rises when the decoder finds the fault, and the word after the packet is refused. Packets accepted before the fault complete normally. Only the core reset clears ``cmd_fault``.
 
 Errors of the picture
 ---------------------

@@ -1,0 +1,37 @@
+# vdec block build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CFG := signoff/vdec.toml
+
+.PHONY: all cases model-test bench mutants early ci signoff clean
+
+all: place
+
+# flow stages
+include flow/flow.mk
+
+# regenerate the bench cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# run the model's own tests
+model-test:
+	$(PYTHON) model/test_model.py
+
+# sign-off subset that CI runs on every landing
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CFG) --only mutants --out build/signoff/mutants
+
+# constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CFG) --early build/vdec/3_place.odb
+
+# everything CI runs
+ci: model-test bench ci-flow check-floorplan early
+
+clean:
+	rm -rf build/vdec build/signoff

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the concrete case that shows it. The table gives the fix that the design carries and the bench run or flow step that covers it. Bench runs are named as in the verification plan (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A core reset in mid-traffic clears the request FIFO's write pointer while the fabric's read pointer stays behind. The fabric then issues stale requests and later bursts land in the wrong slot. The read-data FIFO fails the same way on a fabric reset alone.
+     - serious
+     - Both halves of each FIFO are cleared by either reset. The AR register and the outstanding-burst count stay on the fabric reset, AR is held until accepted, and the data of bursts issued before a core reset is discarded.
+     - ``core_reset``, ``fab_reset``; crossings check in sign-off
+   * - 2
+     - Six window slots cannot hold six macroblocks ahead plus the one being interpolated. Under east back-pressure the fetch overwrites a slot that is still read.
+     - serious
+     - A busy bit per slot, set by the fetch and cleared by the interpolator after the last block. The fetch waits.
+     - ``backpressure``, output compared word by word
+   * - 3
+     - A new configuration clears ``cmd_err`` and changes the intensity compensation while the previous picture's fetches are in flight, so an error of picture k is reported in picture k+1.
+     - serious
+     - The configuration packet is a barrier until the previous picture's last east word.
+     - ``frames``
+   * - 4
+     - A seventh outstanding header, or coefficients with no header, deadlock the stream with no error visible.
+     - serious
+     - Protocol error: ``cmd_fault`` rises and ``cmd_ready`` stays low until the core reset.
+     - ``protocol``
+   * - 5
+     - East groups at picture corners are 34 to 66 words, so a counter sized for 56 drops words.
+     - minor
+     - The range and the exact order are given in the interface document.
+     - ``intra``, ``edges``, word by word
+   * - 6
+     - Intra rows 6 and 7 of the upper luma blocks must wait for rows 8 and 9, which the one-block double buffer cannot hold.
+     - serious
+     - A 32-sample flop buffer for window rows 6 and 7. The 7-cycle bound counts from the transform row that completes a sample.
+     - Assertion in the overlap unit, every run; ``intra``
+   * - 7
+     - Inter samples delayed by the shifted window lose their prediction before the next macroblock row.
+     - serious
+     - Inter blocks add the prediction and clamp before the vertical-edge pass, and are stored final less 128.
+     - ``inter_p``
+   * - 8
+     - The last macroblock column needs more than the four words of a column in the row SRAMs.
+     - minor
+     - A fifth word for the last column.
+     - ``wide``
+   * - 9
+     - In block order an 11-sample row takes two cycles at any LANES, so the interpolator's count and the window SRAM accesses were understated.
+     - minor
+     - Throughput table restated from the model's counts.
+     - ``workload`` figure; throughput chapter
+   * - 10
+     - SRAM input hold at the slow corner is up to 1.05 ns, not covered by an early SRAM clock.
+     - serious
+     - One ``sg13g2_dlygate4sd3_1`` on each registered SRAM input, counted as hold cells.
+     - Sign-off hold at both corners; hold-cell area script
+   * - 11
+     - A 0.5 ns SRAM clock lead leaves too little of the 0.6 ns skew limit for the flops.
+     - serious
+     - Lead limited to 0.25 ns.
+     - Own insertion delay and skew script
+   * - 12
+     - With the channels soft-blocked, the read flops of ``row0`` and ``row1`` land at the channel mouth, too far from the pins.
+     - minor
+     - The floorplan places each SRAM's interface flops in a band at its pin edge.
+     - Floorplan check in CI; sign-off electrical
+   * - 13
+     - A centred AXI pin gap does not reach ``win1`` in the north-east corner.
+     - minor
+     - The AXI pins use the gap between ``win0`` and ``win1``.
+     - Floorplan check in CI (pin sides)
+   * - 14
+     - One read-data FIFO entry a core cycle makes the worst fetch 186 cycles, not 170.
+     - minor
+     - Throughput table corrected.
+     - ``workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A reset of one domain clears FIFO flops asynchronously while the other domain's logic is running, so a request can be issued half-loaded and its data taken as new work.
+     - serious
+     - Each domain brings the other's reset in through a two-stage synchronizer and clears its own FIFO half synchronously. Pointer synchronizers have three stages, so a half stops before a cleared pointer arrives.
+     - ``core_reset``, ``fab_reset``
+   * - 16
+     - A smoothed sample can exceed the 10-bit range of the row buffer after the vertical-edge pass, and then wraps.
+     - serious
+     - Samples are kept as 11-bit signed values after the vertical pass, in the flop buffers and the row SRAMs.
+     - ``intra`` (intra blocks with large residuals)
+   * - 17
+     - P pictures with half-sample bilinear luma are predicted with the bicubic filter.
+     - serious
+     - A bilinear luma mode selected by the configuration packet.
+     - ``inter_p``
+   * - 18
+     - Skipped macroblocks without a coefficient packet stay outstanding, so a static scene locks the stream.
+     - serious
+     - A header with no coded block has no coefficient packet and stops being outstanding in its turn.
+     - ``inter_p`` (runs of more than six skipped macroblocks)
+   * - 19
+     - A protocol error and a read error look alike to the DSP.
+     - serious
+     - A separate ``cmd_fault`` output for protocol errors, cleared only by the core reset. ``cmd_err`` keeps the recoverable errors.
+     - ``protocol``, ``frames``

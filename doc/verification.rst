@@ -1,0 +1,298 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``vdec_tb``, written from the interface document and the specification. It sends the command words of a case file to ``vdec``, serves its AXI reads from a memory model, and compares every east word with the output of the reference model. Each run of the bench plays one scenario, chosen by ``+test=NAME``, and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. The 7-cycle bound of the overlap path is an assertion inside the overlap unit, so every run checks it as well.
+
+Testbench
+---------
+
+The bench consists of two files in ``tb/``: ``vdec_tb.sv`` (the top) and ``vdec_axi_mem.sv`` (the AXI memory model). It instantiates the block once, as ``dut``, with its default parameters, and it uses only the ports. It reads the case files of ``tests/cases`` and writes no file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Function
+   * - Clocks
+     - ``clk_core`` runs at the period given by ``+period_ns`` (8.417 ns by default). ``clk_fab`` runs at 7.518 ns and starts 3.137 ns after time 0, so that its edges drift across the core edges.
+   * - Resets
+     - Both resets are asserted 1 ns after time 0. The fabric reset is released after 8 core cycles and the core reset 10 core cycles later, each half a period away from a rising edge of its own clock.
+   * - Command driver
+     - Presents the words of ``NAME.cmd`` in order on ``cmd_valid`` and ``cmd_data`` and holds each word until it is accepted. The first word is offered from the first cycle after the core reset. Some runs leave random gaps between words.
+   * - East monitor
+     - Drives ``pix_ready`` (always high, random, or in long stretches) and compares every accepted word with ``NAME.pix``.
+   * - Memory model
+     - An AXI4 read slave with one ID. It accepts any number of bursts, answers them in order after a latency drawn per burst, and can leave random gaps on ``m_axi_arready`` and ``m_axi_rvalid``. Beat data comes from the reference memory below.
+   * - AXI checker
+     - Checks every request and every read beat against the rules below.
+   * - Status checks
+     - Check ``cmd_err``, ``cmd_fault`` and ``cmd_ready`` in every core cycle, and the outputs during and after each reset.
+
+The byte at address ``A`` of the reference memory is ``((A * 32'h9E3779B1) mod 2^32) >> 24``, as the reference model defines it. A beat holds the 16 bytes from its address on, byte 0 in bits 7:0.
+
+The bench samples the outputs of the block at the rising edge of their clock, and changes its own inputs just after that edge. Outputs are judged only from the fourth core edge of the first reset on, so that a netlist that starts from a random state is not judged before the reset has acted. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Running the bench
+-----------------
+
+Sign-off builds the bench with the RTL and runs every entry of its list of plusargs from the repository root.
+
+::
+
+   signoff run signoff/vdec.toml --only bench
+
+You can also build and run it directly with Verilator. The cell and SRAM models come from the PDK.
+
+::
+
+   LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
+   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+     +define+FUNCTIONAL --top-module vdec_tb --Mdir build/tb/obj -o vdec_tb \
+     $LIB/sg13g2_stdcell/verilog/sg13g2_udp.v $LIB/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+     $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+     $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+     rtl/vdec_pkg.sv $(ls rtl/*.sv | grep -v vdec_pkg) tb/vdec_axi_mem.sv tb/vdec_tb.sv
+   build/tb/obj/vdec_tb +test=inter_p +seed=3 +period_ns=8.417
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run, from the table of runs below (default ``workload``)
+   * - ``+seed=N``
+     - Seed of every random choice of the bench (default 1)
+   * - ``+period_ns=T``
+     - Core clock period in ns (default 8.417)
+   * - ``+cases=DIR``
+     - Folder of the case files (default ``tests/cases``)
+   * - ``+max_cycles=N``
+     - Watchdog in core cycles (default 3,000,000)
+
+The entries for sign-off are ``+test=workload +seed=1``, ``+test=intra +seed=2``, ``+test=inter_p +seed=3``, ``+test=inter_b +seed=4``, ``+test=edges +seed=5``, ``+test=wide +seed=6``, ``+test=frames +seed=7``, ``+test=backpressure +seed=8``, ``+test=core_reset +seed=9``, ``+test=fab_reset +seed=10`` and ``+test=protocol +seed=11``. The bench files are ``tb/vdec_axi_mem.sv`` and ``tb/vdec_tb.sv``, the top is ``vdec_tb``, the data folder is ``tests/cases`` and the timescale is 1ns/1ps.
+
+Checks
+------
+
+Every run applies the checks below. A run fails at the end if any check failed, and it stops early after 10 errors. The first mismatching east words are printed with their group number, their word index in the group, the expected word and the word received.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Rule
+   * - East data
+     - Every accepted east word equals the next word of ``NAME.pix``, data and ``pix_last``.
+   * - East count
+     - No word arrives beyond the expected count, also in the 400 cycles after the last one. A run that receives no east word and has no command word accepted for 60,000 core cycles fails as stalled, with the counts reached.
+   * - East hold
+     - While ``pix_valid`` is high and ``pix_ready`` is low, ``pix_valid``, ``pix_data`` and ``pix_last`` stay as they are.
+   * - Command stream
+     - Every command word is accepted, in order. For a protocol case, exactly the words before the offending one are.
+   * - ``cmd_fault``
+     - Low in every cycle, except after the offending word of a protocol case. Its final value equals the one of ``NAME.info``.
+   * - ``cmd_err``
+     - Low in every cycle of a run without read errors or fabric reset.
+   * - Core reset
+     - While ``core_rst_n`` is low, ``cmd_ready``, ``pix_valid``, ``cmd_err`` and ``cmd_fault`` are low. After it rises, ``cmd_ready`` is low at edges 1 to 3 of ``clk_core``, and the first word, offered from the first cycle, is accepted at edge 4.
+   * - Fabric reset
+     - While ``fab_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low. After a fabric reset in mid-traffic, ``m_axi_rready`` is low at edges 1 to 3 of ``clk_fab`` and high at edge 4.
+   * - AXI request
+     - The address is 16-byte aligned, ``m_axi_arlen`` is 0 to 2, and the burst does not cross a 4 KB boundary. Once ``m_axi_arvalid`` is high, it stays high with the same address and length until ``m_axi_arready``.
+   * - AXI read data
+     - No beat is transferred while no burst is outstanding, and ``m_axi_rlast`` comes exactly with the last beat of each burst. This rule checks the memory model itself.
+   * - Watchdog
+     - A run fails after 3,000,000 core cycles.
+
+Runs
+----
+
+Unless the table says otherwise, the memory model draws the latency of each burst from 64 to 128 fabric cycles (the range of the specification), counted from the AR handshake to the first beat. It then lowers ``m_axi_arready`` and leaves a gap before a beat in 20% of the cycles, the driver leaves a gap after a command word in 10% of the cycles, and ``pix_ready`` is high in 75% of the cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Run
+     - Case
+     - Traffic
+     - What it shows
+   * - ``workload``
+     - ``workload``
+     - Fixed latency of 96 fabric cycles, no gaps, east always ready
+     - 120 worst-case B macroblocks word by word, and the throughput figure
+   * - ``intra``
+     - ``intra``
+     - Random
+     - I and BI pictures of many sizes, overlap on every kind of edge, every bitplane mode, saturating residuals
+   * - ``inter_p``
+     - ``inter_p``
+     - Random
+     - P pictures: 1MV and fourmv, skipped runs longer than six, every transform type, intensity compensation, bilinear and bicubic luma, overlap with mixed macroblock kinds
+   * - ``inter_b``
+     - ``inter_b``
+     - Random
+     - B pictures: forward, backward, bidirectional and direct macroblocks, intra macroblocks, backward intensity compensation
+   * - ``edges``
+     - ``edges``
+     - Random
+     - Odd picture sizes, one-macroblock rows and columns, vectors far outside the picture, lines split at 4 KB boundaries
+   * - ``wide``
+     - ``wide``
+     - Random
+     - A 1920-sample wide I picture, whose last column uses the fifth row-buffer word
+   * - ``frames``
+     - ``frames``
+     - Random, with read errors
+     - A read error at the end of one picture is reported in that picture and cleared by the next configuration
+   * - ``backpressure``
+     - ``backpressure``
+     - Fixed latency of 64 fabric cycles, no gaps, ``pix_ready`` low for 100 to 800 cycles at a time and high for 20 to 300
+     - Window slots are not overwritten while the east port stalls the pipeline
+   * - ``core_reset``
+     - ``reset_a``, ``reset_b``
+     - Random
+     - Core reset in mid-traffic with bursts in flight, and a clean restart
+   * - ``fab_reset``
+     - ``fabreset``
+     - Random, data held back before the reset
+     - Fabric reset alone in mid-traffic, failed windows predicted as 128, and a clean restart
+   * - ``protocol``
+     - ``proto_hdr``, ``proto_coef``, ``proto_count``, ``clean``
+     - Random AXI, no command gaps
+     - Each protocol error, its recovery by the core reset, and a clean picture afterwards
+
+The seed of each run is its position in the list of sign-off entries (1 to 11).
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The ``workload`` run records the core cycle in which the last word of each group is accepted. With groups counted from 0 in stream order, it prints ``FIGURE mb_cycles N``, where N is the number of core cycles from the end of group 10 to the end of group 110, divided by 100 and rounded up. Sign-off reads the figure as ``bench_mb_cycles`` and holds it to 448. A figure above 448 is printed as a note and does not fail the run, which still compares every word.
+
+Error and reset runs
+~~~~~~~~~~~~~~~~~~~~
+
+``frames``
+   The memory model answers with SLVERR every burst whose AR handshake comes after the last header of the first picture has been accepted and before the second configuration is accepted. Its data is the normal data, so every east word still matches. ``cmd_err`` must be low until the first such burst, high in the cycle before the first word of the second configuration is accepted, and low from then on through the second picture. The run fails if no burst falls in that window.
+
+``core_reset``
+   The bench waits until at least half of the east words of ``reset_a`` have matched and the memory model holds at least one burst, then pulls ``core_rst_n`` low for 5 core cycles. The memory model is not reset and still returns the data of the old bursts, which the block must discard. The bench releases the reset with the first word of ``reset_b`` on the port and checks the edge of acceptance. Every word of ``reset_b`` must then match.
+
+``fab_reset``
+   The memory model accepts the requests of the first picture and returns no data. When no request has arrived for 300 fabric cycles, the bench pulls ``fab_rst_n`` low for 6 fabric cycles, and the memory model drops every burst. After the release the model serves requests normally. The four macroblocks of the first picture are then expected with a prediction of 128. ``cmd_err`` must be low until the reset and high in the cycle before the second configuration is accepted, then low.
+
+``protocol``
+   The bench offers the words of the case up to the offending word given in ``NAME.info`` and holds that word on the port. Let t be the first rising edge at which it is offered. ``cmd_ready`` must be low at t, so that the word is not accepted, ``cmd_fault`` must be low at t and high from edge t+1 on, and ``cmd_ready`` must stay low until the core reset, which comes at least 200 cycles after t and only when every expected east word has arrived. The core reset must clear ``cmd_fault``. After the three faulty cases, ``clean`` must match fully.
+
+Design review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Finding
+     - Fault
+     - Run
+   * - 1
+     - FIFO pointers tear when one domain resets alone
+     - ``core_reset``, ``fab_reset``
+   * - 2
+     - Window slot overwritten while still read
+     - ``backpressure``
+   * - 3
+     - Read error of one picture reported in the next
+     - ``frames``
+   * - 4
+     - Seventh header or headerless coefficients deadlock without a visible error
+     - ``protocol``
+   * - 5
+     - East groups of 34 to 66 words at picture corners
+     - ``intra``, ``edges``
+   * - 6
+     - Intra rows 6 and 7 of the upper blocks wait for rows 8 and 9
+     - ``intra``, and the 7-cycle assertion in every run
+   * - 7
+     - Inter samples delayed by the shifted window lose their prediction
+     - ``inter_p``
+   * - 8
+     - Last macroblock column needs a fifth row-buffer word
+     - ``wide``
+   * - 9, 14
+     - Interpolator and fetch cycle counts
+     - ``workload`` figure
+   * - 15
+     - FIFO cleared asynchronously under live logic of the other domain
+     - ``core_reset``, ``fab_reset``
+   * - 16
+     - Smoothed samples wrap in a 10-bit row buffer
+     - ``intra``
+   * - 17
+     - Half-sample bilinear luma predicted with the bicubic filter
+     - ``inter_p``
+   * - 18
+     - Skipped macroblocks stay outstanding
+     - ``inter_p``
+   * - 19
+     - Protocol error and read error look alike
+     - ``protocol``, ``frames``
+
+Readings of the interface
+-------------------------
+
+The bench resolves the following points of the interface document as stated here.
+
+* The offending word of a protocol error must meet ``cmd_ready`` low at the first edge at which it is offered, and ``cmd_fault`` must rise at that edge. Because ``cmd_ready`` is a register, the intake can only meet this if it looks at a word while holding ``cmd_ready`` low whenever the next word could be refused, for example at a packet boundary.
+* ``m_axi_rready`` is checked for edge 4 only after a fabric reset alone. At power-on the core is still in reset when the fabric reset ends, and the interface does not say when the read-data FIFO accepts data in that case.
+* The bench finds configuration packets by their fixed fields (type 1, a width of 1 to 1920, a height of 1 to 1088, zero reserved bits in words 0 and 4), and the last header of a picture as the header word of the last macroblock of its grid. These positions are used only by ``frames`` and ``fab_reset``, where the bench stops if it does not find exactly two configurations.
+
+Checks shown to fail
+--------------------
+
+Each kind of check was shown to fail on a behavioural stand-in of the block that replays the expected east words and can break one rule on request. With no rule broken, all 11 runs passed on the stand-in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Rule broken
+     - Run
+     - Bench output
+   * - One bit of east word 5 flipped
+     - ``workload``
+     - ``group 0 word 5 (east word 5): expected last 0 data 68a156d0d4653a61, got last 0 data 68a156d0d4653a71``
+   * - East word 7 left out
+     - ``intra``
+     - ``group 0 word 7 (east word 7): expected ... got ...`` for every later word
+   * - One word after the last group
+     - ``inter_p``
+     - ``east word 552 beyond the 552 expected``
+   * - Data changed while ``pix_ready`` is low
+     - ``backpressure``
+     - ``east word 278 changed while pix_ready was low``
+   * - Unaligned address
+     - ``edges``
+     - ``AXI: address 00010004 not 16-byte aligned``
+   * - Burst across 4 KB
+     - ``edges``
+     - ``AXI: burst 00010ff0/2 crosses a 4 KB boundary``
+   * - Address changed before ``m_axi_arready``
+     - ``inter_b``
+     - ``AXI: request changed before arready``
+   * - No ``cmd_fault``
+     - ``protocol``
+     - ``cmd_fault low 1 cycles after offending word 138 was presented``
+   * - Offending word accepted
+     - ``protocol``
+     - ``offending word 138 accepted``
+   * - ``cmd_err`` not cleared by the configuration
+     - ``frames``
+     - ``cmd_err high after the second configuration was accepted``
+   * - ``cmd_ready`` one edge early after reset
+     - ``wide``
+     - ``cmd_ready sampled high at edge 3 after the core reset, first acceptance must be at edge 4``
