@@ -140,3 +140,21 @@ Clocks, resets and modes
 Each domain's reset is asserted asynchronously and released through ``vdec_rst_sync``. The state of each reset also crosses into the other domain through a ``vdec_sync`` of two stages, whose flip-flops are reset by their own domain, so that assertion reaches the other domain synchronously. Each FIFO half is cleared asynchronously by its own domain's reset and synchronously by the other's. The FIFO pointer synchronizers have three stages, one more than the reset's, so that a half stops transferring before the other half's cleared pointer arrives. This avoids an asynchronous clear under live logic in the running domain.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clock ports run at 40 ns.
+
+.. include:: arith.rst
+
+.. include:: throughput.rst
+
+.. include:: unit_cmd.rst
+
+.. include:: unit_bpd.rst
+
+.. include:: unit_ref.rst
+
+.. include:: unit_mc.rst
+
+.. include:: unit_itx.rst
+
+.. include:: unit_ovl.rst
+
+.. include:: floorplan.rst

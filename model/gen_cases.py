@@ -670,11 +670,14 @@ def case_reset_b():
 def case_fabreset():
     builder = CaseBuilder("fabreset", 1011, lead=2)
     rng = builder.rng
-    refs = References(64, 16)
-    builder.picture(64, 16, P, rnd=1, **refs.settings())
-    for mbx in range(4):
-        p_macroblock(builder, rng, mbx, 0, 0, mbx == 2, 0, 20, None, 0, int(mbx == 2), density=0.6)
-        builder.failed.add((0, mbx, 0))
+    refs = References(48, 16)
+    builder.picture(48, 16, P, rnd=1, **refs.settings())
+
+    # only the inter macroblock has a fetch in flight when the fabric resets
+    p_macroblock(builder, rng, 0, 0, 0, 0, model.ALL_BLOCKS, 20, None, 0, 0, density=0.6)
+    p_macroblock(builder, rng, 1, 0, 0, 0, 0, 20, None, 0, 0, density=0.6)
+    p_macroblock(builder, rng, 2, 0, 0, 0, model.ALL_BLOCKS, 20, None, 0, 0, density=0.6)
+    builder.failed.add((0, 1, 0))
     p_picture(builder, rng, 48, 32, rnd=0, icf=1, lumscale_f=5, lumshift_f=30)
     builder.flush()
     return builder
