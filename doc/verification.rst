@@ -184,7 +184,7 @@ Error and reset runs
    The bench waits until at least half of the east words of ``reset_a`` have matched and the memory model holds at least one burst, then pulls ``core_rst_n`` low for 5 core cycles. The memory model is not reset and still returns the data of the old bursts, which the block must discard. The bench releases the reset with the first word of ``reset_b`` on the port and checks the edge of acceptance. Every word of ``reset_b`` must then match.
 
 ``fab_reset``
-   The memory model accepts the requests of the first picture and returns no data. When no request has arrived for 300 fabric cycles, the bench pulls ``fab_rst_n`` low for 6 fabric cycles, and the memory model drops every burst. After the release the model serves requests normally. The four macroblocks of the first picture are then expected with a prediction of 128. ``cmd_err`` must be low until the reset and high in the cycle before the second configuration is accepted, then low.
+   The memory model accepts the requests of the first picture and returns no data. When no request has arrived for 300 fabric cycles, the bench pulls ``fab_rst_n`` low for 6 fabric cycles, and the memory model drops every burst. After the release the model serves requests normally. The macroblocks whose fetch was in flight are then expected with a prediction of 128, as ``fabreset.pix`` gives them. ``cmd_err`` must be low until the reset and high in the cycle before the second configuration is accepted, then low.
 
 ``protocol``
    The bench offers the words of the case up to the offending word given in ``NAME.info`` and holds that word on the port. Let t be the first rising edge at which it is offered. ``cmd_ready`` must be low at t, so that the word is not accepted, ``cmd_fault`` must be low at t and high from edge t+1 on, and ``cmd_ready`` must stay low until the core reset, which comes at least 200 cycles after t and only when every expected east word has arrived. The core reset must clear ``cmd_fault``. After the three faulty cases, ``clean`` must match fully.
@@ -296,3 +296,77 @@ Each kind of check was shown to fail on a behavioural stand-in of the block that
    * - ``cmd_ready`` one edge early after reset
      - ``wide``
      - ``cmd_ready sampled high at edge 3 after the core reset, first acceptance must be at edge 4``
+
+A change of the rounding constants of the overlap filter in a copy of the RTL (r0 and r1 swapped) was caught by ``intra``, ``inter_p`` and ``wide`` at their first smoothed word. ``workload``, which has no smoothed edge, passed with it.
+
+Results
+-------
+
+The table gives the runs on the integrated RTL at a core period of 8.417 ns with the seeds of the sign-off list, built with Verilator 5.046. Wall time is that of the simulation alone on one thread, without the build (about 45 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 12 48
+
+   * - Run
+     - Result
+     - Simulated
+     - Wall time
+     - Notes
+   * - ``workload``
+     - pass
+     - 262 us
+     - 1.18 s
+     - 4,801 east words. 25,300 core cycles from group 10 to group 110, ``FIGURE mb_cycles 253``
+   * - ``intra``
+     - pass
+     - 350 us
+     - 1.42 s
+     - 16,022 east words in 333 groups of 24 pictures
+   * - ``inter_p``
+     - pass
+     - 144 us
+     - 0.77 s
+     - 3,804 east words, 2,844 bursts
+   * - ``inter_b``
+     - pass
+     - 63 us
+     - 0.41 s
+     - 1,494 east words, 1,369 bursts
+   * - ``edges``
+     - pass
+     - 138 us
+     - 0.67 s
+     - 3,370 east words, 2,583 bursts
+   * - ``wide``
+     - pass
+     - 215 us
+     - 0.93 s
+     - 11,522 east words in 240 groups
+   * - ``frames``
+     - pass
+     - 37 us
+     - 0.17 s
+     - 85 bursts answered with SLVERR
+   * - ``backpressure``
+     - pass
+     - 180 us
+     - 0.90 s
+     - 1,924 east words, 2,036 bursts
+   * - ``core_reset``
+     - pass
+     - 28 us
+     - 0.16 s
+     - Reset after 193 of 386 words of ``reset_a`` with 40 bursts outstanding
+   * - ``fab_reset``
+     - pass
+     - 20 us
+     - 0.13 s
+     - Reset with 37 requests unanswered
+   * - ``protocol``
+     - pass
+     - 35 us
+     - 0.12 s
+     - ``cmd_fault`` at edge t+1 for all three cases, then ``clean``
+
+The eleven runs take about 7 s together. Each run was also repeated with seeds 21 to 24 (44 runs), and all passed. Gate-level runs and the four-state simulation were not run here.

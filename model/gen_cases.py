@@ -576,6 +576,11 @@ def case_edges():
     for index in range(6):
         builder.macroblock(index % 3, index // 3, blocks=intra_coefficients(rng, True))
 
+    # tall picture, so that macroblock rows past 15 and their row-buffer words are used
+    builder.picture(32, 304, I, overlap=1)
+    for index in range(38):
+        builder.macroblock(index % 2, index // 2, blocks=intra_coefficients(rng, index % 5 == 0))
+
     # one-macroblock, one-column and one-row pictures
     for width, height in ((16, 16), (16, 80), (96, 16), (1, 1), (5, 37), (200, 3)):
         refs = References(width, height)

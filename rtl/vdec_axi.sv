@@ -25,20 +25,42 @@ module vdec_axi (
   logic       ar_load;
   logic       finish;
 
+  // Take each request into a staging register first, so that m_axi_arready
+  // never reaches the FIFO pointers.
+  logic        next_valid;
+  logic [39:0] next_data;
+
+  assign reqf_ready = !next_valid && core_rst_n && (pending != 7'h7f);
+  assign ar_load    = next_valid && (!m_axi_arvalid || m_axi_arready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (!core_rst_n) begin
+      next_valid <= 1'b0;
+    end else if (reqf_valid && reqf_ready) begin
+      next_valid <= 1'b1;
+    end else if (ar_load) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reqf_ready) begin
+      next_data <= reqf_data;
+    end
+  end
+
   // load the AR register
-
-  assign reqf_ready = (~m_axi_arvalid | m_axi_arready) & core_rst_n & (pending != 7'h7f);
-  assign ar_load    = reqf_valid & reqf_ready;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
       m_axi_araddr  <= '0;
       m_axi_arlen   <= '0;
-    end else if (ar_load) begin
+    end else if (ar_load && core_rst_n) begin
       m_axi_arvalid <= 1'b1;
-      m_axi_araddr  <= reqf_data[39:8];
-      m_axi_arlen   <= reqf_data[7:0];
+      m_axi_araddr  <= next_data[39:8];
+      m_axi_arlen   <= next_data[7:0];
     end else if (m_axi_arready) begin
       m_axi_arvalid <= 1'b0;
     end
@@ -101,17 +123,23 @@ module vdec_axi (
   end
 
   // count pending bursts and those to drop after a core reset
+  logic       issued;
+  logic [6:0] pending_next;
 
-  assign finish = drain & beat[130];
+  assign finish       = drain & beat[130];
+  assign pending_next = pending + {6'd0, issued} - {6'd0, finish};
 
+  // Count an AR load one cycle late, to keep m_axi_arready off the counter adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issued  <= 1'b0;
       pending <= '0;
       drop    <= '0;
     end else begin
-      pending <= pending + {6'd0, ar_load} - {6'd0, finish};
+      issued  <= ar_load && core_rst_n;
+      pending <= pending_next;
       if (!core_rst_n) begin
-        drop <= pending - {6'd0, finish};
+        drop <= pending_next;
       end else if (finish && drop != 7'd0) begin
         drop <= drop - 1'b1;
       end

@@ -77,7 +77,7 @@ module vdec_bpd
     F_WAIT
   } fstate_t;
 
-  // two-flag value of a tile code index, in table order
+  // tile values with two flags, in the order of the Norm-6 code table (SMPTE 421M, section 8.7, Bitplane Coding)
   function automatic logic [5:0] pair_value(input logic [3:0] index);
     logic [5:0] value;
     case (index)
@@ -256,6 +256,7 @@ module vdec_bpd
   assign code5 = ahead[4:0];
   assign code3 = ahead[3:1];
 
+  // take one step of a code word, Norm-2 and Norm-6 codes after SMPTE 421M, section 8.7
   always_comb begin
     step_take   = 3'd1;
     step_emit   = 1'b0;
@@ -300,6 +301,7 @@ module vdec_bpd
         tile_emit  = 1'b1;
         group_bits = pair_value(code4);
       end
+      // after 0001 come 11, or 0 and five bits, or 10 and three bits
       PH_N6_C: begin
         if (ahead[5:4] == 2'b11) begin
           step_take  = 3'd2;
@@ -713,6 +715,7 @@ module vdec_bpd
   assign left_flag   = history[0];
   assign top_flag    = history[width_m1];
 
+  // predict from the flags to the left and above (SMPTE 421M, section 8.7)
   always_comb begin
     if (diff_col0) begin
       predict = diff_row0 ? invert_q : top_flag;
@@ -726,17 +729,24 @@ module vdec_bpd
   assign diff_flag = diff_in ^ predict;
   assign diff_read = (state == S_DREAD) || ((state == S_DIFF) && (dec_addr[3:0] == 4'd1));
 
+  // shift the history in every cycle to save its load enables, only flags of the pass itself are ever read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+    end else begin
+      history <= {history[118:0], diff_flag};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diff_bits  <= '0;
-      history    <= '0;
       wait_count <= '0;
     end else if (state == S_DREAD) begin
       wait_count <= 2'd1;
     end else if (state == S_DWAIT) begin
       wait_count <= wait_count - 2'd1;
     end else if (state == S_DIFF) begin
-      history <= {history[118:0], diff_flag};
       if (dec_addr[3:0] == 4'd0) begin
         diff_bits <= plane_rdata[15:1];
       end else begin
@@ -772,6 +782,7 @@ module vdec_bpd
       mul_step   <= {mul_step[12:0], 1'b0};
       mul_y      <= {1'b0, mul_y[6:1]};
       mul_count  <= mul_count + 3'd1;
+      // bit i adds 1 for even i and 2 for odd i to the residue modulo 3
       if (mul_count != 3'd7) begin
         width_mod  <= mod3_add(width_mod, width[mul_count] ? {mul_count[0], !mul_count[0]} : 2'd0);
         height_mod <= mod3_add(height_mod, height[mul_count] ? {mul_count[0], !mul_count[0]} : 2'd0);
@@ -779,7 +790,7 @@ module vdec_bpd
     end
   end
 
-  // choose 2x3 tiles when the height is a multiple of 3 and the width is not
+  // choose 2x3 tiles when the height is a multiple of 3 and the width is not (SMPTE 421M, section 8.7)
   logic       wide_next;
   logic [1:0] res_cols_next;
   logic       res_row_next;

@@ -406,8 +406,7 @@ module vdec_cmd
 
   assign fault_next = fault_q || bp_err || offer_fault || ((port == P_RESOLVE) && r_no_dir);
 
-  // words into the input stage
-  // select the stage word from registered state only, cmd_valid decides just whether it is written
+  // words into the input stage, chosen from registered state so that cmd_valid only decides the write
   always_comb begin
     push_data = cmd_data;
     push_tag  = {pay_kind, pay_index};

@@ -494,24 +494,36 @@ module vdec_mc
     endcase
   endfunction
 
-  // vertical rounding and shift
+  // Decode the vertical rounding and shift a stage early, to keep the decode off the lane adders.
+  logic [5:0] next_v_round;
+  logic [2:0] next_v_shift;
   logic [5:0] v_round;
   logic [2:0] v_shift;
 
   always_comb begin
-    v_round = 6'd0;
-    v_shift = 3'd0;
-    if (!v_ctl.bil && v_ctl.vmode != 2'd0) begin
-      if (v_ctl.hmode == 2'd0) begin
-        v_shift = (v_ctl.vmode == 2'd2) ? 3'd4 : 3'd6;
-      end else if (v_ctl.hmode[0] & v_ctl.vmode[0]) begin
-        v_shift = 3'd5;
-      end else if (v_ctl.hmode[0] | v_ctl.vmode[0]) begin
-        v_shift = 3'd3;
+    next_v_round = 6'd0;
+    next_v_shift = 3'd0;
+    if (!r_ctl.bil && r_ctl.vmode != 2'd0) begin
+      if (r_ctl.hmode == 2'd0) begin
+        next_v_shift = (r_ctl.vmode == 2'd2) ? 3'd4 : 3'd6;
+      end else if (r_ctl.hmode[0] & r_ctl.vmode[0]) begin
+        next_v_shift = 3'd5;
+      end else if (r_ctl.hmode[0] | r_ctl.vmode[0]) begin
+        next_v_shift = 3'd3;
       end else begin
-        v_shift = 3'd1;
+        next_v_shift = 3'd1;
       end
-      v_round = 6'((7'd1 << (v_shift - 3'd1)) - 7'd1 + 7'(pic.rnd) + 7'(inverted(v_ctl.vmode)));
+      next_v_round = 6'((7'd1 << (next_v_shift - 3'd1)) - 7'd1 + 7'(pic.rnd) + 7'(inverted(r_ctl.vmode)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_round <= '0;
+      v_shift <= '0;
+    end else if (run) begin
+      v_round <= next_v_round;
+      v_shift <= next_v_shift;
     end
   end
 
@@ -627,36 +639,48 @@ module vdec_mc
     end
   end
 
-  // horizontal rounding and shift
+  // decode horizontal rounding and shift a stage early
+  logic [6:0] next_h_round;
+  logic [2:0] next_h_shift;
   logic [6:0] h_round;
   logic [2:0] h_shift;
 
   always_comb begin
-    h_round = 7'd0;
-    if (f_ctl.bil) begin
-      h_round = 7'd8 - 7'(pic.rnd);
-    end else if (f_ctl.hmode == 2'd0) begin
-      h_round = 7'd0;
-    end else if (f_ctl.vmode != 2'd0) begin
-      h_round = 7'd64 - 7'(pic.rnd) + 7'(inverted(f_ctl.hmode));
-    end else if (f_ctl.hmode == 2'd2) begin
-      h_round = 7'd8 - 7'(pic.rnd) + 7'(inverted(f_ctl.hmode));
+    next_h_round = 7'd0;
+    if (h_ctl.bil) begin
+      next_h_round = 7'd8 - 7'(pic.rnd);
+    end else if (h_ctl.hmode == 2'd0) begin
+      next_h_round = 7'd0;
+    end else if (h_ctl.vmode != 2'd0) begin
+      next_h_round = 7'd64 - 7'(pic.rnd) + 7'(inverted(h_ctl.hmode));
+    end else if (h_ctl.hmode == 2'd2) begin
+      next_h_round = 7'd8 - 7'(pic.rnd) + 7'(inverted(h_ctl.hmode));
     end else begin
-      h_round = 7'd32 - 7'(pic.rnd) + 7'(inverted(f_ctl.hmode));
+      next_h_round = 7'd32 - 7'(pic.rnd) + 7'(inverted(h_ctl.hmode));
     end
   end
 
   always_comb begin
-    if (f_ctl.bil) begin
-      h_shift = 3'd4;
-    end else if (f_ctl.hmode == 2'd0) begin
-      h_shift = 3'd0;
-    end else if (f_ctl.vmode != 2'd0) begin
-      h_shift = 3'd7;
-    end else if (f_ctl.hmode == 2'd2) begin
-      h_shift = 3'd4;
+    if (h_ctl.bil) begin
+      next_h_shift = 3'd4;
+    end else if (h_ctl.hmode == 2'd0) begin
+      next_h_shift = 3'd0;
+    end else if (h_ctl.vmode != 2'd0) begin
+      next_h_shift = 3'd7;
+    end else if (h_ctl.hmode == 2'd2) begin
+      next_h_shift = 3'd4;
     end else begin
-      h_shift = 3'd6;
+      next_h_shift = 3'd6;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_round <= '0;
+      h_shift <= '0;
+    end else if (run) begin
+      h_round <= next_h_round;
+      h_shift <= next_h_shift;
     end
   end
 
