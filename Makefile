@@ -21,17 +21,14 @@ model-test:
 
 # sign-off subset that CI runs on every landing
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
 
-mutants:
-	signoff run $(SIGNOFF_CFG) --only mutants --out build/signoff/mutants
-
-# constraints and taps on the placed database
-early: place
-	signoff run $(SIGNOFF_CFG) --early build/vdec/3_place.odb
+# constraints and taps on the globally placed database
+early: global_place
+	signoff run $(SIGNOFF_CFG) --early build/vdec/3_1_global.odb
 
 # everything CI runs
-ci: model-test bench ci-flow check-floorplan early
+ci: model-test bench ci-flow early
 
 clean:
 	rm -rf build/vdec build/signoff

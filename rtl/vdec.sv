@@ -2,7 +2,7 @@
 module vdec
   import vdec_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // core clock, reset and test
   input  logic         clk_core,
