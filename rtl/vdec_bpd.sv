@@ -198,17 +198,19 @@ module vdec_bpd
   logic        buf_load;
   logic [2:0]  buf_take;
   logic [5:0]  ahead;
-  logic [6:0]  buf_count;
+  logic        buf_enough;
+  logic        buf_empty;
 
   vdec_bpd_bits u_bits (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .clear (buf_clear),
-    .load  (buf_load),
-    .word  (bp_data),
-    .take  (buf_take),
-    .ahead (ahead),
-    .count (buf_count)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (buf_clear),
+    .load   (buf_load),
+    .word   (bp_data),
+    .take   (buf_take),
+    .ahead  (ahead),
+    .enough (buf_enough),
+    .empty  (buf_empty)
   );
 
   // word intake
@@ -223,7 +225,7 @@ module vdec_bpd
     if (state == S_IDLE) begin
       bp_ready = (fstate == F_IDLE) && !flag_req;
     end else begin
-      bp_ready = (words_left != 9'd0) && (!keep_words || (buf_count <= 7'd6));
+      bp_ready = (words_left != 9'd0) && (!keep_words || buf_empty);
     end
   end
 
@@ -346,7 +348,7 @@ module vdec_bpd
     end
   end
 
-  assign avail      = (buf_count >= 7'd6) || (words_left == 9'd0);
+  assign avail      = buf_enough || ((words_left == 9'd0) && buf_empty);
   assign emit_free  = !pend_valid || (emit_count <= 7'd1);
   assign step_fire  = (state == S_DECODE) && (phase != PH_DONE) && avail && (!step_emit || emit_free);
   assign step_short = (bits_left < {11'd0, step_take});

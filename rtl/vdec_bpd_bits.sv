@@ -7,61 +7,84 @@ module vdec_bpd_bits (
   input  logic [63:0] word,
   input  logic [2:0]  take,
   output logic [5:0]  ahead,
-  output logic [6:0]  count
+  output logic        enough,
+  output logic        empty
 );
 
-  // first unread bit in bit 69, unused bits below the count are 0
-  logic [69:0] bits_q;
-  logic [6:0]  count_q;
+  // payload word, read out in chunks of 16 bits from the top
+  logic [63:0] word_q;
+  logic [2:0]  chunks;
 
-  logic [69:0] placed;
-  logic [69:0] merged;
-  logic [69:0] shifted;
+  // window of the next bits, first unread bit in bit 21, unused bits below the count are 0
+  logic [21:0] window_q;
+  logic [4:0]  count_q;
 
-  // place a new word right behind the bits still held, at most six
-  always_comb begin
-    placed = {word, 6'd0};
-    if (count_q[0]) begin
-      placed = {1'b0, placed[69:1]};
-    end
-    if (count_q[1]) begin
-      placed = {2'b0, placed[69:2]};
-    end
-    if (count_q[2]) begin
-      placed = {4'b0, placed[69:4]};
-    end
-  end
+  logic [4:0]  remain;
+  logic        refill;
+  logic [21:0] placed;
+  logic [21:0] shifted;
 
-  assign merged = load ? (bits_q | placed) : bits_q;
+  // decide the refill on the count before this step, to keep the step length off the wide word shift
+  assign remain = count_q - {2'd0, take};
+  assign refill = (chunks != 3'd0) && (count_q <= 5'd6);
 
   // drop the consumed bits
   always_comb begin
-    shifted = merged;
+    shifted = window_q;
     if (take[0]) begin
-      shifted = {shifted[68:0], 1'b0};
+      shifted = {shifted[20:0], 1'b0};
     end
     if (take[1]) begin
-      shifted = {shifted[67:0], 2'b0};
+      shifted = {shifted[19:0], 2'b0};
     end
     if (take[2]) begin
-      shifted = {shifted[65:0], 4'b0};
+      shifted = {shifted[17:0], 4'b0};
+    end
+  end
+
+  // place the next chunk right behind the remaining bits
+  always_comb begin
+    placed = {word_q[63:48], 6'd0};
+    if (remain[0]) begin
+      placed = {1'b0, placed[21:1]};
+    end
+    if (remain[1]) begin
+      placed = {2'b0, placed[21:2]};
+    end
+    if (remain[2]) begin
+      placed = {4'b0, placed[21:4]};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bits_q  <= '0;
-      count_q <= '0;
+      window_q <= '0;
+      count_q  <= '0;
+      word_q   <= '0;
+      chunks   <= '0;
     end else if (clear) begin
-      bits_q  <= '0;
-      count_q <= '0;
+      window_q <= '0;
+      count_q  <= '0;
+      chunks   <= '0;
     end else begin
-      bits_q  <= shifted;
-      count_q <= count_q + (load ? 7'd64 : 7'd0) - {4'd0, take};
+      if (refill) begin
+        window_q <= shifted | placed;
+        count_q  <= remain + 5'd16;
+        word_q   <= {word_q[47:0], 16'd0};
+        chunks   <= chunks - 3'd1;
+      end else begin
+        window_q <= shifted;
+        count_q  <= remain;
+      end
+      if (load) begin
+        word_q <= word;
+        chunks <= 3'd4;
+      end
     end
   end
 
-  assign ahead = bits_q[69:64];
-  assign count = count_q;
+  assign ahead  = window_q[21:16];
+  assign enough = (count_q >= 5'd6);
+  assign empty  = (chunks == 3'd0);
 
 endmodule
