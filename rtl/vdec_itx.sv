@@ -127,18 +127,20 @@ module vdec_itx
     end
   end
 
+  logic row_pending_next;
+
+  assign row_pending_next = take_second | (row_pending & ~row_issue);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_pending <= 1'b0;
       row_point8  <= 1'b0;
       row_col8    <= 1'b0;
     end else begin
+      row_pending <= row_pending_next;
       if (take_second) begin
-        row_pending <= 1'b1;
-        row_point8  <= (take_type == TT_8X8) | (take_type == TT_8X4);
-        row_col8    <= (take_type == TT_8X8) | (take_type == TT_4X8);
-      end else if (row_issue) begin
-        row_pending <= 1'b0;
+        row_point8 <= (take_type == TT_8X8) | (take_type == TT_8X4);
+        row_col8   <= (take_type == TT_8X8) | (take_type == TT_4X8);
       end
     end
   end
@@ -147,20 +149,18 @@ module vdec_itx
   logic [2:0] out_blk;
   logic [2:0] out_row;
   logic       out_coded;
+  logic [2:0] coded;
   logic       out_fire;
-  logic       in_vertical;
   logic [2:0] in_entered;
   logic [3:0] in_left;
+  logic [3:0] in_left_next;
   logic       in_col8;
-  logic       res_vertical;
+  logic       in_turn;
   logic [2:0] res_entered;
   logic [3:0] res_left;
-  logic [5:0] out_cbp;
-
-  assign out_cbp   = entry[out_ptr].cbp;
-  assign out_coded = entry_valid[out_ptr] & out_cbp[out_blk];
 
   // share the butterfly
+  logic             bf_next_row;
   logic             bf_valid;
   logic             bf_column;
   logic             bf_col8;
@@ -193,15 +193,33 @@ module vdec_itx
   assign col_issue = lock_col | flush_col;
   assign in_shift  = row_arrive | flush_col;
 
-  // Select the operands without the output handshake, which only gates the
-  // stage clock, to keep res_ready out of the datapath.
-  logic col_select;
+  // Register the operand select a cycle early, in one copy for each pair of
+  // lanes, because it fans out to 128 mux bits at the head of the butterfly.
+  // It must equal col_issue whenever a vector is issued.
+  logic       row_arrive_next;
+  logic [2:0] in_entered_next;
+  logic       col_select_next;
+  logic [3:0] col_select;
 
-  assign col_select = (in_left != '0) & (row_arrive | (~row_pending & (in_entered == '0)));
+  assign row_arrive_next = advance & bf_next_row;
+  assign in_entered_next = in_entered + 3'(row_arrive);
+  assign col_select_next = (in_left_next != '0) & (row_arrive_next | (~row_pending_next & (in_entered_next == '0)));
 
+  for (genvar k = 0; k < 4; k++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        col_select[k] <= 1'b0;
+      end else begin
+        col_select[k] <= col_select_next;
+      end
+    end
+  end
+
+  // pick a row or a column
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      bf_in[i] = col_select ? in_out[i] : 16'(signed'(row_q[i]));
+      bf_in[i] = col_select[i / 2] ? in_out[i] : 16'(signed'(row_q[i]));
     end
   end
 
@@ -211,10 +229,11 @@ module vdec_itx
     .scan_en    (scan_en),
     .advance    (advance),
     .in_valid   (row_issue | col_issue),
-    .in_column  (col_select),
-    .in_point8  (col_select ? in_col8 : row_point8),
+    .in_column  (col_select[0]),
+    .in_point8  (col_select[0] ? in_col8 : row_point8),
     .in_tag     (row_col8),
     .in_data    (bf_in),
+    .next_row   (bf_next_row),
     .out_valid  (bf_valid),
     .out_column (bf_column),
     .out_tag    (bf_col8),
@@ -231,13 +250,14 @@ module vdec_itx
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .shift    (in_shift),
-    .vertical (in_vertical),
+    .turn     (in_turn),
     .in_data  (bf_row),
     .out_data (in_out)
   );
 
   // transpose column results
   logic [7:0][9:0] res_out;
+  logic            res_turn;
 
   assign out_fire  = res_valid & res_ready;
   assign res_shift = col_arrive | (out_fire & out_coded);
@@ -250,35 +270,40 @@ module vdec_itx
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .shift    (res_shift),
-    .vertical (res_vertical),
+    .turn     (res_turn),
     .in_data  (bf_col),
     .out_data (res_out)
   );
 
   // count entered and remaining vectors
+  assign in_turn  = row_arrive & (in_entered == 3'd7);
+  assign res_turn = col_arrive & (res_entered == 3'd7);
+
+  always_comb begin
+    if (in_turn) begin
+      in_left_next = 4'd8;
+    end else if (col_issue) begin
+      in_left_next = in_left - 4'd1;
+    end else begin
+      in_left_next = in_left;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_vertical  <= 1'b0;
-      in_entered   <= '0;
-      in_left      <= '0;
-      in_col8      <= 1'b0;
-      res_vertical <= 1'b0;
-      res_entered  <= '0;
-      res_left     <= '0;
+      in_entered  <= '0;
+      in_left     <= '0;
+      in_col8     <= 1'b0;
+      res_entered <= '0;
+      res_left    <= '0;
     end else begin
-      if (row_arrive & (in_entered == 3'd7)) begin
-        in_left     <= 4'd8;
-        in_vertical <= ~in_vertical;
-        in_col8     <= bf_col8;
-      end else if (col_issue) begin
-        in_left <= in_left - 4'd1;
+      in_entered <= in_entered_next;
+      in_left    <= in_left_next;
+      if (in_turn) begin
+        in_col8 <= bf_col8;
       end
-      if (row_arrive) begin
-        in_entered <= in_entered + 3'd1;
-      end
-      if (col_arrive & (res_entered == 3'd7)) begin
-        res_left     <= 4'd8;
-        res_vertical <= ~res_vertical;
+      if (res_turn) begin
+        res_left <= 4'd8;
       end else if (out_fire & out_coded) begin
         res_left <= res_left - 4'd1;
       end
@@ -293,26 +318,53 @@ module vdec_itx
 
   assign res_ahead = (res_entered == '0) | (bf_valid & bf_column);
   assign res_valid = entry_valid[out_ptr] & (~out_coded | ((res_left != '0) & res_ahead));
-  assign res_data  = out_coded ? res_out : '0;
+  assign res_data  = {coded[2] ? res_out[7:4] : 40'd0, coded[1] ? res_out[3:0] : 40'd0};
   assign res_blk   = out_blk;
   assign res_row   = out_row;
+
+  logic [2:0] out_blk_next;
+
+  always_comb begin
+    out_blk_next = out_blk;
+    if (out_fire & (out_row == 3'd7)) begin
+      out_blk_next = (out_blk == 3'd5) ? 3'd0 : out_blk + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_blk <= '0;
       out_row <= '0;
-    end else if (out_fire) begin
-      out_row <= out_row + 3'd1;
-      if (out_row == 3'd7) begin
-        out_blk <= (out_blk == 3'd5) ? 3'd0 : out_blk + 3'd1;
+    end else begin
+      out_blk <= out_blk_next;
+      if (out_fire) begin
+        out_row <= out_row + 3'd1;
       end
     end
   end
 
   // load and free entries
-  logic out_end;
+  logic          out_end;
+  logic          info_load;
+  logic          out_ptr_next;
+  mbinfo_t [1:0] entry_next;
+  logic [1:0]    entry_valid_next;
 
-  assign out_end = out_fire & (out_blk == 3'd5) & (out_row == 3'd7);
+  assign out_end      = out_fire & (out_blk == 3'd5) & (out_row == 3'd7);
+  assign info_load    = info_valid & info_ready;
+  assign out_ptr_next = out_ptr ^ out_end;
+
+  always_comb begin
+    entry_next       = entry;
+    entry_valid_next = entry_valid;
+    if (info_load) begin
+      entry_next[write_ptr]       = info;
+      entry_valid_next[write_ptr] = 1'b1;
+    end
+    if (out_end) begin
+      entry_valid_next[out_ptr] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -323,9 +375,10 @@ module vdec_itx
       take_ptr    <= 1'b0;
       out_ptr     <= 1'b0;
     end else begin
-      if (info_valid & info_ready) begin
-        entry[write_ptr]       <= info;
-        entry_valid[write_ptr] <= 1'b1;
+      entry       <= entry_next;
+      entry_valid <= entry_valid_next;
+      out_ptr     <= out_ptr_next;
+      if (info_load) begin
         entry_taken[write_ptr] <= 1'b0;
         write_ptr              <= ~write_ptr;
       end
@@ -333,9 +386,28 @@ module vdec_itx
         entry_taken[take_ptr] <= 1'b1;
         take_ptr              <= ~take_ptr;
       end
-      if (out_end) begin
-        entry_valid[out_ptr] <= 1'b0;
-        out_ptr              <= ~out_ptr;
+    end
+  end
+
+  // Register whether the output block is coded, one copy for the control and
+  // one for each half of res_data, to keep the entry and block muxes off the
+  // output data path.
+  logic       coded_next;
+  mbinfo_t    out_next;
+  logic [5:0] out_cbp_next;
+
+  assign out_next     = entry_next[out_ptr_next];
+  assign out_cbp_next = out_next.cbp;
+  assign coded_next   = entry_valid_next[out_ptr_next] & out_cbp_next[out_blk_next];
+  assign out_coded  = coded[0];
+
+  for (genvar k = 0; k < 3; k++) begin : g_coded
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coded[k] <= 1'b0;
+      end else begin
+        coded[k] <= coded_next;
       end
     end
   end

@@ -9,6 +9,7 @@ module vdec_itx_bfly (
   input  logic             in_point8,
   input  logic             in_tag,
   input  logic [7:0][15:0] in_data,
+  output logic             next_row,
   output logic             out_valid,
   output logic             out_column,
   output logic             out_tag,
@@ -16,181 +17,250 @@ module vdec_itx_bfly (
   output logic [7:0][9:0]  out_col
 );
 
-  // register the vector modes
-  logic point8_q;
-  logic extra_q;
+  // Select an operand by the transform size, the low and high bits on two
+  // copies of the size.
+  function automatic logic signed [20:0] pick(logic [1:0] point8, logic signed [20:0] eight, logic signed [20:0] four);
+    return {point8[1] ? eight[20:11] : four[20:11], point8[0] ? eight[10:0] : four[10:0]};
+  endfunction
+
+  function automatic logic signed [21:0] pick22(logic [1:0] point8, logic signed [21:0] eight, logic signed [21:0] four);
+    return {point8[1] ? eight[21:11] : four[21:11], point8[0] ? eight[10:0] : four[10:0]};
+  endfunction
+
+  // carry the vector modes
+  logic pre_valid;
+  logic pre_column;
+  logic pre_tag;
+  logic sum_valid;
+  logic sum_extra;
+  logic sum_tag;
+  logic [15:0] pre_point8;
+  logic [15:0] sum_point8;
+  logic [3:0] sum_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pre_valid  <= 1'b0;
+      pre_column <= 1'b0;
+      pre_tag    <= 1'b0;
+      sum_valid  <= 1'b0;
+      sum_extra  <= 1'b0;
+      sum_tag    <= 1'b0;
       out_valid  <= 1'b0;
       out_column <= 1'b0;
       out_tag    <= 1'b0;
-      point8_q   <= 1'b0;
-      extra_q    <= 1'b0;
     end else if (advance) begin
-      out_valid <= in_valid;
+      pre_valid <= in_valid;
+      sum_valid <= pre_valid;
+      out_valid <= sum_valid;
       if (in_valid) begin
-        out_column <= in_column;
-        out_tag    <= in_tag;
-        point8_q   <= in_point8;
-        extra_q    <= in_point8 & in_column;
+        pre_column <= in_column;
+        pre_tag    <= in_tag;
+      end
+      if (pre_valid) begin
+        sum_extra <= pre_point8[0] & pre_column;
+        sum_tag   <= pre_tag;
+      end
+      if (sum_valid) begin
+        out_column <= sum_column[0];
+        out_tag    <= sum_tag;
       end
     end
   end
 
-  // Inputs must lie within +-23040, the largest row result, so that 21 bits
-  // hold every term before the register and 22 bits every sum after it.
-  logic signed [15:0] v [8];
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      v[i] = in_data[i];
+  // Keep a copy of the transform size for each half of every sum and of the
+  // pass for each pair of lanes, because each mode drives several hundred
+  // operand muxes.
+  for (genvar k = 0; k < 16; k++) begin : g_point8
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pre_point8[k] <= 1'b0;
+        sum_point8[k] <= 1'b0;
+      end else if (advance) begin
+        if (in_valid) begin
+          pre_point8[k] <= in_point8;
+        end
+        if (pre_valid) begin
+          sum_point8[k] <= pre_point8[k];
+        end
+      end
     end
   end
 
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_column[k] <= 1'b0;
+      end else if (advance & pre_valid) begin
+        sum_column[k] <= pre_column;
+      end
+    end
+  end
+
+  assign next_row = sum_valid & ~sum_column[0];
+
+  // register the input vector
+  logic               clk_pre;
+  logic signed [15:0] v [8];
+
+  vdec_cg u_cg_pre (
+    .clk     (clk),
+    .enable  (advance & in_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_pre)
+  );
+
+  always_ff @(posedge clk_pre) begin
+    for (int i = 0; i < 8; i++) begin
+      v[i] <= in_data[i];
+    end
+  end
+
+  // Inputs must lie within +-23040, the largest row result, so that 21 bits
+  // hold every sum of this stage and 22 bits every output before the shift.
+  logic signed [20:0] x [8];
   logic signed [20:0] bias;
-  logic signed [20:0] ea;
-  logic signed [20:0] eb;
-  logic signed [20:0] ec;
-  logic signed [20:0] ed;
 
-  assign bias = in_column ? 21'sd64 : 21'sd4;
-  assign ea   = 21'(v[0]);
-  assign eb   = 21'(in_point8 ? v[4] : v[2]);
-  assign ec   = 21'(in_point8 ? v[2] : v[1]);
-  assign ed   = 21'(in_point8 ? v[6] : v[3]);
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      x[i] = 21'(v[i]);
+    end
+  end
 
-  // compute the even part
-  logic signed [20:0] sum_ab;
-  logic signed [20:0] diff_ab;
-  logic signed [20:0] c6;
-  logic signed [20:0] d6;
+  assign bias = pre_column ? 21'sd64 : 21'sd4;
+
+  // Sum the products of each term in one adder tree. The size picks the
+  // operands, SMPTE 421M section 8.1: 12, 16 and 6 with the odd factors 16,
+  // 15, 9 and 4 for 8 points, or 17, 22 and 10 on each half for 4 points.
   logic signed [20:0] t1;
   logic signed [20:0] t2;
   logic signed [20:0] t3;
   logic signed [20:0] t4;
-
-  assign sum_ab  = ea + eb;
-  assign diff_ab = ea - eb;
-  assign c6      = (ec <<< 2) + (ec <<< 1);
-  assign d6      = (ed <<< 2) + (ed <<< 1);
-
-  // scale by 12 or 17, rotate by (16, 6) or (22, 10), SMPTE 421M section 8.1
-  assign t1 = (in_point8 ? (sum_ab <<< 3) : (sum_ab <<< 4)) + (in_point8 ? (sum_ab <<< 2) : sum_ab) + bias;
-  assign t2 = (in_point8 ? (diff_ab <<< 3) : (diff_ab <<< 4)) + (in_point8 ? (diff_ab <<< 2) : diff_ab) + bias;
-  assign t3 = (ec <<< 4) + d6 + (in_point8 ? 21'sd0 : c6 + (ed <<< 2));
-  assign t4 = c6 - (ed <<< 4) + (in_point8 ? 21'sd0 : (ec <<< 2) - d6);
-
-  // compute the odd part
-  logic signed [20:0] o1;
-  logic signed [20:0] o3;
-  logic signed [20:0] o5;
-  logic signed [20:0] o7;
-  logic signed [20:0] o1x15;
-  logic signed [20:0] o3x15;
-  logic signed [20:0] o5x15;
-  logic signed [20:0] o7x15;
-  logic signed [20:0] o1x9;
-  logic signed [20:0] o3x9;
-  logic signed [20:0] o5x9;
-  logic signed [20:0] o7x9;
-
-  assign o1 = 21'(v[1]);
-  assign o3 = 21'(v[3]);
-  assign o5 = 21'(v[5]);
-  assign o7 = 21'(v[7]);
-
-  assign o1x15 = (o1 <<< 4) - o1;
-  assign o3x15 = (o3 <<< 4) - o3;
-  assign o5x15 = (o5 <<< 4) - o5;
-  assign o7x15 = (o7 <<< 4) - o7;
-  assign o1x9  = (o1 <<< 3) + o1;
-  assign o3x9  = (o3 <<< 3) + o3;
-  assign o5x9  = (o5 <<< 3) + o5;
-  assign o7x9  = (o7 <<< 3) + o7;
-
-  // transform the second half
-  logic signed [20:0] sum_46;
-  logic signed [20:0] diff_46;
-  logic signed [20:0] h5x10;
-  logic signed [20:0] h7x10;
-
-  assign sum_46  = 21'(v[4]) + 21'(v[6]);
-  assign diff_46 = 21'(v[4]) - 21'(v[6]);
-  assign h5x10   = (o5 <<< 3) + (o5 <<< 1);
-  assign h7x10   = (o7 <<< 3) + (o7 <<< 1);
-
-  logic signed [20:0] odd [4];
+  logic signed [20:0] b0;
+  logic signed [20:0] b1;
+  logic signed [20:0] b2;
+  logic signed [20:0] b3;
 
   always_comb begin
-    if (in_point8) begin
-      odd[0] = (o1 <<< 4) + o3x15 + o5x9 + (o7 <<< 2);
-      odd[1] = o1x15 - (o3 <<< 2) - (o5 <<< 4) - o7x9;
-      odd[2] = o1x9 - (o3 <<< 4) + (o5 <<< 2) + o7x15;
-      odd[3] = (o1 <<< 2) - o3x9 + o5x15 - (o7 <<< 4);
-    end else begin
-      odd[0] = (sum_46 <<< 4) + sum_46 + bias;
-      odd[1] = (diff_46 <<< 4) + diff_46 + bias;
-      odd[2] = (o5 <<< 4) + (o5 <<< 2) + (o5 <<< 1) + h7x10;
-      odd[3] = h5x10 - (o7 <<< 4) - (o7 <<< 2) - (o7 <<< 1);
-    end
+    t1 = pick(pre_point8[1:0], x[0] <<< 3, x[0] <<< 4) + pick(pre_point8[1:0], x[0] <<< 2, x[0])
+       + pick(pre_point8[1:0], x[4] <<< 3, x[2] <<< 4) + pick(pre_point8[1:0], x[4] <<< 2, x[2]) + bias;
+    t2 = pick(pre_point8[3:2], x[0] <<< 3, x[0] <<< 4) + pick(pre_point8[3:2], x[0] <<< 2, x[0])
+       - pick(pre_point8[3:2], x[4] <<< 3, x[2] <<< 4) - pick(pre_point8[3:2], x[4] <<< 2, x[2]) + bias;
+    t3 = pick(pre_point8[5:4], x[2] <<< 4, x[1] <<< 4) + pick(pre_point8[5:4], x[6] <<< 2, x[1] <<< 2)
+       + pick(pre_point8[5:4], x[6] <<< 1, x[1] <<< 1) + pick(pre_point8[5:4], 21'sd0, x[3] <<< 3)
+       + pick(pre_point8[5:4], 21'sd0, x[3] <<< 1);
+    t4 = pick(pre_point8[7:6], x[2] <<< 2, x[1] <<< 3) + pick(pre_point8[7:6], x[2] <<< 1, x[1] <<< 1)
+       - pick(pre_point8[7:6], x[6] <<< 4, x[3] <<< 4) - pick(pre_point8[7:6], 21'sd0, x[3] <<< 2)
+       - pick(pre_point8[7:6], 21'sd0, x[3] <<< 1);
+    b0 = pick(pre_point8[9:8], x[1] <<< 4, x[4] <<< 4) + pick(pre_point8[9:8], x[3] <<< 4, x[4])
+       + pick(pre_point8[9:8], x[5] <<< 3, x[6] <<< 4) + pick(pre_point8[9:8], x[5], x[6])
+       + pick(pre_point8[9:8], x[7] <<< 2, bias) - pick(pre_point8[9:8], x[3], 21'sd0);
+    b1 = pick(pre_point8[11:10], x[1] <<< 4, x[4] <<< 4) + pick(pre_point8[11:10], 21'sd0, x[4])
+       + pick(pre_point8[11:10], 21'sd0, bias) - pick(pre_point8[11:10], x[5] <<< 4, x[6] <<< 4)
+       - pick(pre_point8[11:10], x[1], x[6]) - pick(pre_point8[11:10], x[3] <<< 2, 21'sd0)
+       - pick(pre_point8[11:10], x[7] <<< 3, 21'sd0) - pick(pre_point8[11:10], x[7], 21'sd0);
+    b2 = pick(pre_point8[13:12], x[1] <<< 3, x[5] <<< 4) + pick(pre_point8[13:12], x[1], x[5] <<< 1)
+       + (x[5] <<< 2) + pick(pre_point8[13:12], x[7] <<< 4, x[7] <<< 3)
+       + pick(pre_point8[13:12], 21'sd0, x[7] <<< 1) - pick(pre_point8[13:12], x[3] <<< 4, 21'sd0)
+       - pick(pre_point8[13:12], x[7], 21'sd0);
+    b3 = pick(pre_point8[15:14], x[1] <<< 2, x[5] <<< 3) + pick(pre_point8[15:14], x[5] <<< 4, x[5] <<< 1)
+       - (x[7] <<< 4) - pick(pre_point8[15:14], x[3] <<< 3, x[7] <<< 2)
+       - pick(pre_point8[15:14], x[3], x[7] <<< 1) - pick(pre_point8[15:14], x[5], 21'sd0);
   end
 
   // register the terms
-  logic               clk_stage;
-  logic signed [20:0] even_q [4];
-  logic signed [20:0] odd_q [4];
+  logic               clk_sum;
+  logic signed [20:0] term [8];
 
-  vdec_cg u_cg_stage (
+  vdec_cg u_cg_sum (
     .clk     (clk),
-    .enable  (advance & in_valid),
+    .enable  (advance & pre_valid),
     .scan_en (scan_en),
-    .gclk    (clk_stage)
+    .gclk    (clk_sum)
   );
 
-  always_ff @(posedge clk_stage) begin
-    even_q[0] <= t1;
-    even_q[1] <= t2;
-    even_q[2] <= t3;
-    even_q[3] <= t4;
-    for (int i = 0; i < 4; i++) begin
-      odd_q[i] <= odd[i];
-    end
+  always_ff @(posedge clk_sum) begin
+    term[0] <= t1;
+    term[1] <= t2;
+    term[2] <= t3;
+    term[3] <= t4;
+    term[4] <= b0;
+    term[5] <= b1;
+    term[6] <= b2;
+    term[7] <= b3;
   end
 
-  // combine the terms
-  logic signed [21:0] a [4];
-  logic signed [21:0] b [4];
+  // Combine the terms in one adder each. For 4 points the second half is the
+  // same rotation on the odd terms. A negated operand is inverted here and its
+  // 1 added with the constant, so that each output keeps a single carry chain.
+  logic signed [21:0] e1;
+  logic signed [21:0] e2;
+  logic signed [21:0] e3;
+  logic signed [21:0] e4;
+  logic signed [21:0] o0;
+  logic signed [21:0] o1;
+  logic signed [21:0] o2;
+  logic signed [21:0] o3;
+  logic signed [21:0] plus1;
+  logic signed [21:0] plus2;
   logic signed [21:0] d [8];
 
+  assign e1 = 22'(term[0]);
+  assign e2 = 22'(term[1]);
+  assign e3 = 22'(term[2]);
+  assign e4 = 22'(term[3]);
+  assign o0 = 22'(term[4]);
+  assign o1 = 22'(term[5]);
+  assign o2 = 22'(term[6]);
+  assign o3 = 22'(term[7]);
+  assign plus1 = {20'd0, sum_extra, ~sum_extra};
+  assign plus2 = {20'd0, 1'b1, sum_extra};
+
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      b[i] = 22'(odd_q[i]);
+    d[0] = e1 + e3 + pick22(sum_point8[1:0], o0, 22'sd0);
+    d[1] = e2 + e4 + pick22(sum_point8[3:2], o1, 22'sd0);
+    d[2] = e2 - e4 + pick22(sum_point8[5:4], o2, 22'sd0);
+    d[3] = e1 - e3 + pick22(sum_point8[7:6], o3, 22'sd0);
+    d[4] = pick22(sum_point8[9:8], e1, o0) + pick22(sum_point8[9:8], ~e3, o2)
+         + pick22(sum_point8[9:8], ~o3, 22'sd0)
+         + pick22(sum_point8[9:8], plus2, 22'sd0);
+    d[5] = pick22(sum_point8[11:10], e2, o1) + pick22(sum_point8[11:10], ~e4, o3)
+         + pick22(sum_point8[11:10], ~o2, 22'sd0)
+         + pick22(sum_point8[11:10], plus2, 22'sd0);
+    d[6] = pick22(sum_point8[13:12], e2, o1) + pick22(sum_point8[13:12], e4, ~o3)
+         + pick22(sum_point8[13:12], ~o1, 22'sd0)
+         + pick22(sum_point8[13:12], plus1, 22'sd1);
+    d[7] = pick22(sum_point8[15:14], e1, o0) + pick22(sum_point8[15:14], e3, ~o2)
+         + pick22(sum_point8[15:14], ~o0, 22'sd0)
+         + pick22(sum_point8[15:14], plus1, 22'sd1);
+  end
+
+  // shift rows and columns
+  logic             clk_out;
+  logic [7:0][15:0] result;
+
+  vdec_cg u_cg_out (
+    .clk     (clk),
+    .enable  (advance & sum_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    for (int j = 0; j < 8; j++) begin
+      result[j] <= sum_column[j / 2] ? 16'(signed'(d[j][21:7])) : d[j][18:3];
     end
   end
 
-  assign a[0] = 22'(even_q[0]) + 22'(even_q[2]);
-  assign a[1] = 22'(even_q[1]) + 22'(even_q[3]);
-  assign a[2] = 22'(even_q[1]) - 22'(even_q[3]);
-  assign a[3] = 22'(even_q[0]) - 22'(even_q[2]);
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      d[j] = a[j] + (point8_q ? b[j] : 22'sd0);
-    end
-    d[4] = (point8_q ? a[3] : b[0]) + ((point8_q ? b[3] : b[2]) ^ {22{point8_q}}) + 22'(point8_q) + 22'(extra_q);
-    d[5] = (point8_q ? a[2] : b[1]) + ((point8_q ? b[2] : b[3]) ^ {22{point8_q}}) + 22'(point8_q) + 22'(extra_q);
-    d[6] = (point8_q ? a[1] : b[1]) - (point8_q ? b[1] : b[3]) + 22'(extra_q);
-    d[7] = (point8_q ? a[0] : b[0]) - (point8_q ? b[0] : b[2]) + 22'(extra_q);
-  end
-
-  // shift rows, saturate columns
+  // saturate columns to -512..511
   for (genvar j = 0; j < 8; j++) begin : g_out
-    logic signed [14:0] scaled;
+    logic in_range;
 
-    assign out_row[j] = d[j][18:3];
-    assign scaled     = d[j][21:7];
-    assign out_col[j] = (scaled > 15'sd511) ? 10'h1ff : ((scaled < -15'sd512) ? 10'h200 : scaled[9:0]);
+    assign in_range   = (result[j][15:9] == '0) | (result[j][15:9] == '1);
+    assign out_row[j] = result[j];
+    assign out_col[j] = in_range ? result[j][9:0] : {result[j][15], {9{~result[j][15]}}};
   end
 
 endmodule

@@ -7,7 +7,7 @@ module vdec_itx_tp #(
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  shift,
-  input  logic                  vertical,
+  input  logic                  turn,
   input  logic [7:0][WIDTH-1:0] in_data,
   output logic [7:0][WIDTH-1:0] out_data
 );
@@ -21,6 +21,21 @@ module vdec_itx_tp #(
     .gclk    (clk_shift)
   );
 
+  // Keep one copy of the direction for each row and output lane. The copies
+  // toggle together, and each one drives about 17 WIDTH-bit muxes only.
+  logic [7:0] vertical;
+
+  for (genvar k = 0; k < 8; k++) begin : g_direction
+    (* keep *)
+    always_ff @(posedge clk_shift or negedge rst_n) begin
+      if (!rst_n) begin
+        vertical[k] <= 1'b0;
+      end else if (turn) begin
+        vertical[k] <= ~vertical[k];
+      end
+    end
+  end
+
   // shift up or left
   logic [7:0][7:0][WIDTH-1:0] store;
   logic [7:0][7:0][WIDTH-1:0] shifted;
@@ -31,10 +46,10 @@ module vdec_itx_tp #(
       logic [WIDTH-1:0] from_below;
       logic [WIDTH-1:0] from_right;
 
-      assign from_in    = vertical ? in_data[j] : in_data[i];
+      assign from_in    = vertical[i] ? in_data[j] : in_data[i];
       assign from_below = (i == 7) ? from_in : store[(i + 1) % 8][j];
       assign from_right = (j == 7) ? from_in : store[i][(j + 1) % 8];
-      assign shifted[i][j] = vertical ? from_below : from_right;
+      assign shifted[i][j] = vertical[i] ? from_below : from_right;
     end
   end
 
@@ -54,7 +69,7 @@ module vdec_itx_tp #(
 
   // leave by the top row or the left column
   for (genvar k = 0; k < 8; k++) begin : g_out
-    assign out_data[k] = vertical ? store[0][k] : store[k][0];
+    assign out_data[k] = vertical[k] ? store[0][k] : store[k][0];
   end
 
 endmodule

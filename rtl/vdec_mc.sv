@@ -26,7 +26,7 @@ module vdec_mc
 
   localparam int HPHASES = (LANES >= 8) ? 1 : 2;
 
-  // row control, carried with the row
+  // carry the row control down the pipeline
   typedef struct packed {
     logic       cst;
     logic       cval;
@@ -44,7 +44,7 @@ module vdec_mc
 
   logic run;
 
-  // current macroblock
+  // hold the current macroblock
   logic            active;
   logic [5:0]      cur_intra;
   logic            cur_fourmv;
@@ -76,7 +76,7 @@ module vdec_mc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active       <= 1'b0;
+      active     <= 1'b0;
       cur_intra  <= '0;
       cur_fourmv <= 1'b0;
       cur_bidir  <= 1'b0;
@@ -87,7 +87,7 @@ module vdec_mc
       cur_lfrac  <= '0;
       cur_cfrac  <= '0;
     end else if (mb_fire) begin
-      active       <= 1'b1;
+      active     <= 1'b1;
       cur_intra  <= mb.hdr.intra;
       cur_fourmv <= mb.hdr.fourmv;
       cur_bidir  <= (mb.hdr.dir == DIR_BI) & ~mb.hdr.fourmv;
@@ -102,7 +102,7 @@ module vdec_mc
     end
   end
 
-  // macroblock information
+  // load the macroblock information
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       info_valid <= 1'b0;
@@ -120,7 +120,7 @@ module vdec_mc
     end
   end
 
-  // row sequencer and accepted row
+  // track the next row to read and the next row to take
   logic [2:0] seq_blk;
   logic [3:0] seq_row;
   logic       seq_dir;
@@ -239,7 +239,7 @@ module vdec_mc
     end
   end
 
-  // read tags, aligned with the window read latency
+  // match the read tags to the window read latency
   logic [3:0] tag_valid;
   logic [3:0] tag_word;
   logic       issue;
@@ -314,7 +314,7 @@ module vdec_mc
     end
   end
 
-  // window read request
+  // register the window read request
   logic [4:0] seq_line;
   logic [8:0] seq_addr;
 
@@ -336,7 +336,7 @@ module vdec_mc
     end
   end
 
-  // slot release
+  // release the slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rel_valid <= 1'b0;
@@ -349,7 +349,7 @@ module vdec_mc
     end
   end
 
-  // first word of the row
+  // store the first word of the row
   logic        first_gclk;
   logic [63:0] first_word;
   logic [63:0] read_word;
@@ -368,23 +368,23 @@ module vdec_mc
   end
 
   // align the row
-  logic [127:0]    pair;
+  logic [127:0]     words;
   logic [10:0][7:0] aligned;
 
-  assign pair = {read_word, first_word};
+  assign words = {read_word, first_word};
 
   always_comb begin
     for (int j = 0; j < 11; j++) begin
       case (acc_offset)
-        3'd1: aligned[j] = pair[8 * (j + 1) +: 8];
-        3'd4: aligned[j] = pair[8 * (j + 4) +: 8];
-        3'd5: aligned[j] = pair[8 * (j + 5) +: 8];
-        default: aligned[j] = pair[8 * j +: 8];
+        3'd1: aligned[j] = words[8 * (j + 1) +: 8];
+        3'd4: aligned[j] = words[8 * (j + 4) +: 8];
+        3'd5: aligned[j] = words[8 * (j + 5) +: 8];
+        default: aligned[j] = words[8 * j +: 8];
       endcase
     end
   end
 
-  // row control
+  // derive the row control
   ctl_t acc_ctl;
 
   always_comb begin
@@ -402,7 +402,7 @@ module vdec_mc
     acc_ctl.vsel = acc_bil ? 5'b10000 : 5'(1 << acc_vmode);
   end
 
-  // row register
+  // load the row register
   ctl_t             r_ctl;
   logic             row_gclk;
   logic [10:0][7:0] row_q;
@@ -467,7 +467,7 @@ module vdec_mc
     other_hist <= shifted_hist;
   end
 
-  // vertical stage tags
+  // pass the tags to the vertical stage
   logic v_valid;
   logic v_phase;
   ctl_t v_ctl;
@@ -484,7 +484,7 @@ module vdec_mc
     end
   end
 
-  // ones lost by the inverted filter terms
+  // count the ones lost by inverted filter terms
   function automatic logic [1:0] inverted(input logic [1:0] mode);
     case (mode)
       2'd1: inverted = 2'd3;
@@ -527,7 +527,7 @@ module vdec_mc
     end
   end
 
-  // vertical lanes
+  // filter the columns
   logic signed [LANES-1:0][12:0] v_result;
   wire [10:0][12:0]              t_q;
 
@@ -564,7 +564,7 @@ module vdec_mc
     );
   end
 
-  // vertical results, written one lane group per phase
+  // write the vertical results one lane group per phase
   logic [1:0] t_gclk;
 
   for (genvar p = 0; p < 2; p++) begin : g_tgroup
@@ -589,7 +589,7 @@ module vdec_mc
     assign t_q[c] = value;
   end
 
-  // horizontal issue
+  // issue the row to the horizontal lanes
   logic h_valid;
   logic h_phase;
   ctl_t h_ctl;
@@ -613,7 +613,7 @@ module vdec_mc
     end
   end
 
-  // horizontal stage tags
+  // pass the tags to the horizontal stages
   logic f_valid;
   logic f_phase;
   ctl_t f_ctl;
@@ -684,7 +684,7 @@ module vdec_mc
     end
   end
 
-  // steps between neighbouring columns, shared by the lanes
+  // form the column steps once for all lanes
   logic signed [9:0][13:0] t_step;
 
   always_comb begin
@@ -693,7 +693,7 @@ module vdec_mc
     end
   end
 
-  // horizontal lanes
+  // filter the outputs
   logic [LANES-1:0][7:0] h_sample;
 
   for (genvar l = 0; l < LANES; l++) begin : g_hlane
@@ -736,7 +736,7 @@ module vdec_mc
     );
   end
 
-  // clipped row, written one lane group per phase
+  // collect the clipped row one lane group per phase
   logic [HPHASES-1:0] c_gclk;
   wire [7:0][7:0]     c_row;
   logic [7:0]         fill;
@@ -778,7 +778,7 @@ module vdec_mc
     end
   end
 
-  // forward row of a pair
+  // hold the forward row of a pair
   logic            forward_gclk;
   logic [7:0][7:0] forward_q;
 

@@ -43,14 +43,27 @@ module vdec_mc_hlane (
   assign e1 = 19'(step1);
   assign e2 = 19'(step2);
 
-  assign term0 = pick(select[0], b) | pick(select[1], b <<< 6) | pick(select[2], b <<< 4) | pick(select[3], c <<< 6) | pick(select[4], a <<< 2);
-  assign term1 = pick(select[1], e0 <<< 2) | pick(select[2], e0) | pick(select[3], ~(e2 <<< 2)) | pick(select[4] & weight[1], e0 <<< 1);
-  assign term2 = pick(select[1], e1 <<< 4) | pick(select[2], e1 <<< 3) | pick(select[3], ~(e1 <<< 4)) | pick(select[4] & weight[0], e0);
-  assign term3 = pick(select[1], ~e1) | pick(select[3], e1);
-  assign term4 = pick(select[1], ~(e2 <<< 1)) | pick(select[3], e0 <<< 1);
-  assign term5 = pick(select[1] | select[2], ~e2) | pick(select[3], e0);
+  assign term0 = pick(select[0], b)
+               | pick(select[1], b <<< 6)
+               | pick(select[2], b <<< 4)
+               | pick(select[3], c <<< 6)
+               | pick(select[4], a <<< 2);
+  assign term1 = pick(select[1], e0 <<< 2)
+               | pick(select[2], e0)
+               | pick(select[3], ~(e2 <<< 2))
+               | pick(select[4] & weight[1], e0 <<< 1);
+  assign term2 = pick(select[1], e1 <<< 4)
+               | pick(select[2], e1 <<< 3)
+               | pick(select[3], ~(e1 <<< 4))
+               | pick(select[4] & weight[0], e0);
+  assign term3 = pick(select[1], ~e1)
+               | pick(select[3], e1);
+  assign term4 = pick(select[1], ~(e2 <<< 1))
+               | pick(select[3], e0 <<< 1);
+  assign term5 = pick(select[1] | select[2], ~e2)
+               | pick(select[3], e0);
 
-  // carry-save sum of the terms
+  // reduce the terms to sum and carry
   logic [18:0] sum0;
   logic [18:0] carry0;
   logic [18:0] sum1;
@@ -69,7 +82,7 @@ module vdec_mc_hlane (
   assign sum3 = sum2 ^ carry2 ^ carry1;
   assign carry3 = ((sum2 & carry2) | (sum2 & carry1) | (carry2 & carry1)) << 1;
 
-  // filter registers
+  // register sum and carry
   logic        filter_gclk;
   logic [18:0] sum_q;
   logic [18:0] carry_q;

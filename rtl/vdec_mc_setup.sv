@@ -33,7 +33,7 @@ module vdec_mc_setup (
   assign cval = ~intra[blk];
   assign two = bidir & ~cst;
 
-  // window position of the block
+  // place the block in its window
   always_comb begin
     if (blk[2]) begin
       frac = fourmv ? cfrac[0] : cfrac[sel];
@@ -55,7 +55,7 @@ module vdec_mc_setup (
   assign word0 = start[3];
   assign offset = start[2:0];
 
-  // rows read and rows before the first output
+  // count the rows read and the rows before the first output
   always_comb begin
     if (cst) begin
       last_row = 4'd7;

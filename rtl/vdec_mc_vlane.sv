@@ -14,7 +14,7 @@ module vdec_mc_vlane (
   output logic signed [12:0] result
 );
 
-  // steps between neighbouring rows
+  // form the row steps
   logic signed [15:0] b;
   logic signed [15:0] c;
   logic signed [15:0] step0;
@@ -40,14 +40,27 @@ module vdec_mc_vlane (
   logic signed [15:0] term4;
   logic signed [15:0] term5;
 
-  assign term0 = pick(select[0], b) | pick(select[1], b <<< 6) | pick(select[2], b <<< 4) | pick(select[3], c <<< 6) | pick(select[4], c <<< 2);
-  assign term1 = pick(select[1], step0 <<< 2) | pick(select[2], step0) | pick(select[3], ~(step2 <<< 2)) | pick(select[4] & weight[1], step2 <<< 1);
-  assign term2 = pick(select[1], step1 <<< 4) | pick(select[2], step1 <<< 3) | pick(select[3], ~(step1 <<< 4)) | pick(select[4] & weight[0], step2);
-  assign term3 = pick(select[1], ~step1) | pick(select[3], step1);
-  assign term4 = pick(select[1], ~(step2 <<< 1)) | pick(select[3], step0 <<< 1);
-  assign term5 = pick(select[1] | select[2], ~step2) | pick(select[3], step0);
+  assign term0 = pick(select[0], b)
+               | pick(select[1], b <<< 6)
+               | pick(select[2], b <<< 4)
+               | pick(select[3], c <<< 6)
+               | pick(select[4], c <<< 2);
+  assign term1 = pick(select[1], step0 <<< 2)
+               | pick(select[2], step0)
+               | pick(select[3], ~(step2 <<< 2))
+               | pick(select[4] & weight[1], step2 <<< 1);
+  assign term2 = pick(select[1], step1 <<< 4)
+               | pick(select[2], step1 <<< 3)
+               | pick(select[3], ~(step1 <<< 4))
+               | pick(select[4] & weight[0], step2);
+  assign term3 = pick(select[1], ~step1)
+               | pick(select[3], step1);
+  assign term4 = pick(select[1], ~(step2 <<< 1))
+               | pick(select[3], step0 <<< 1);
+  assign term5 = pick(select[1] | select[2], ~step2)
+               | pick(select[3], step0);
 
-  // carry-save sum of the terms
+  // reduce the terms to sum and carry
   logic [15:0] sum0;
   logic [15:0] carry0;
   logic [15:0] sum1;
@@ -66,7 +79,7 @@ module vdec_mc_vlane (
   assign sum3 = sum2 ^ carry2 ^ carry1;
   assign carry3 = ((sum2 & carry2) | (sum2 & carry1) | (carry2 & carry1)) << 1;
 
-  // first stage registers
+  // register sum and carry
   logic        gclk;
   logic [15:0] sum_q;
   logic [15:0] carry_q;
