@@ -27,7 +27,7 @@ Each resolved header is accepted in order and takes the next of six slots. ``hdr
    * - Out
      - The macroblock has been passed on ``mb_*`` and waits for ``rel_valid``.
 
-Headers are stored per slot with five vector fields instead of six, because a header never carries both ``lmv[3]`` and ``cmv[1]``. On ``mb_*`` the missing vector is restored as 0, which relies on the intake rule that vectors a header does not carry are 0. The store has one read port, shared in fixed priority by the beat side, the request side and the output register, each of which copies what it needs when it starts a macroblock. The port is granted one cycle before its data is used, and the grant is registered as a one-hot slot select, because the select of a 207-bit mux would otherwise end a long path.
+Headers are stored per slot with five vector fields instead of six, because a header never carries both ``lmv[3]`` and ``cmv[1]``. On ``mb_*`` the missing vector is restored as 0, which relies on the intake rule that vectors a header does not carry are 0. The store has one read port, shared in fixed priority by the beat side, the request side and the output register, each of which copies what it needs when it starts a macroblock. The port is granted one cycle before its data is used, and the grant is registered as a one-hot slot select, because the select of a 207-bit mux would otherwise end a long path. The select is held in four copies, each driving about a quarter of the mux. The fourmv bit of the granted slot is registered beside it, because it decides which vector fields of ``mb`` are 0.
 
 Macroblocks leave on ``mb_*`` in slot order, from a register, with ``failed`` set for a macroblock whose fetch was lost to a fabric reset.
 
@@ -56,7 +56,7 @@ The bytes of a skipped part, and bytes 19 to 23 of a 1MV luma row, are left unde
 Request side
 ------------
 
-The request side starts the macroblock of the next waiting slot, runs a ``vdec_ref_seq`` over its parts, and turns each part into one burst, or two when the line crosses a 4 KB boundary. A macroblock with inter blocks starts only while the fabric is out of reset. A part passes five register stages:
+The request side starts the macroblock of the next waiting slot, runs a ``vdec_ref_seq`` over its parts, and turns each part into one burst, or two when the line crosses a 4 KB boundary. The sequencer registers, with each part, a one-hot select of the stored vector that the part uses. A macroblock with inter blocks starts only while the fabric is out of reset. A part passes five register stages:
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +65,9 @@ The request side starts the macroblock of the next waiting slot, runs a ``vdec_r
    * - Stage
      - Work
    * - Q0
-     - Vector of the part (arithmetic shift by 2) and the window origin of the macroblock position.
+     - Vector of the part (arithmetic shift by 2), the window origin of the macroblock position and the far column of that origin.
    * - Q1
-     - Window origin, its far column, and the line of the row.
+     - Window origin and far column moved by the vector, the line of the row, and the plane size.
    * - Q2
      - Column range and line clamped to the plane, plane base and pitch selected.
    * - Q3
@@ -77,7 +77,7 @@ The request side starts the macroblock of the next waiting slot, runs a ``vdec_r
 
 A request word holds the byte address in bits 39:8 and ARLEN in bits 7:0. The second burst of a split part is sent in the next cycle from the same register, at the start of the next 4 KB page.
 
-The number of bursts in flight is limited to 48. It is raised when a burst is created and lowered when the core takes a beat with RLAST from the read-data FIFO. A worst-case macroblock has 74 bursts for 186 beats, and a round trip at 128 fabric cycles of latency is about 130 core cycles, so 48 bursts in flight allow about 0.9 beats a cycle.
+The number of bursts in flight is limited to 48. It is raised when a burst is created and lowered in the cycle after the core takes a beat with RLAST from the read-data FIFO. A worst-case macroblock has 74 bursts for 186 beats, and a round trip at 128 fabric cycles of latency is about 130 core cycles, so 48 bursts in flight allow about 0.9 beats a cycle.
 
 Beat side
 ---------
@@ -97,13 +97,13 @@ A beat is taken from the read-data FIFO when a part is ready and the beat path c
    * - B0
      - The FIFO output is registered, with the byte ranges of the part and the beat position.
    * - B1
-     - Intensity compensation on 16 lanes, registered.
+     - Multiply-add of the intensity compensation on 16 lanes. Each lane registers the sign of its sum, an overflow flag and bits 13:6.
    * - Merge
-     - The beat is rotated to its place in the 24-byte row, and every byte of the part is written from the beat, from the first in-plane sample (left of the plane) or from the last one (right of the plane). The left and right bytes are taken from the first and last beat of the part.
+     - Each lane is clipped to 0 or 255 by its flags. The beat is rotated to its place in the 24-byte row, and every byte of the part is written from the beat, from the first in-plane sample (left of the plane) or from the last one (right of the plane). The left and right bytes are taken from the first and last beat of the part.
 
-Intensity compensation is computed as in the arithmetic chapter (Intensity compensation), without tables. Each lane forms ``g * v + (v << 5) + bias`` with a 6x8 product, where ``g`` is LUMSCALE, and clips bits 13:6 of the sum. When LUMSCALE is 0, ``g`` is 0 and ``v << 5`` is replaced by ``-(v << 6)``, which gives the scale of -64. The bias is ``shift + 32`` for luma and ``8224 - 128 * scale`` for chroma. With compensation off, ``g`` is 32 and the bias is 32, so the sample passes unchanged.
+Intensity compensation is computed as in the arithmetic chapter (Intensity compensation), without tables. Each lane forms ``g * v + (v << 5) + bias`` with a 6x8 product, where ``g`` is LUMSCALE, and the merge step clips bits 13:6 of the sum. The overflow flag is set when bits 16:14 of a positive sum are not all 0. The gain and the LUMSCALE-0 flag are held in four copies, one for every four lanes. When LUMSCALE is 0, ``g`` is 0 and ``v << 5`` is replaced by ``-(v << 6)``, which gives the scale of -64. The bias is ``shift + 32`` for luma and ``8224 - 128 * scale`` for chroma. With compensation off, ``g`` is 32 and the bias is 32, so the sample passes unchanged.
 
-When the last beat of a row has been merged, the row waits in the row buffer for the write buffer of its SRAM. Each SRAM has one write buffer of three words. The beat path stalls only while a complete row waits for its write buffer. The stall is registered from the next state of the row and write buffers, because it enables about 600 flip-flops.
+When the last beat of a row has been merged, the row waits in the row buffer for the write buffer of its SRAM. Each SRAM has one write buffer of three words. The beat path stalls only while a complete row waits for its write buffer. The stall is registered from the next state of the row and write buffers, because it enables about 600 flip-flops. A second copy of that register drives only the pop and merge controls, so that the FIFO pop does not wait for the buffer tree of the data enables.
 
 Window SRAM access
 ------------------
@@ -133,7 +133,9 @@ Errors
 Fabric side
 -----------
 
-``vdec_axi`` pops a request into a staging register when that register is empty, the core is out of reset, and fewer than 127 bursts are pending. The request moves into the AR register when the AR register is empty or accepted in the same cycle, so ``m_axi_arready`` drives only the load of the staging and AR registers and never the FIFO pointers. A request can leave every second cycle, which is enough because a burst carries 2.5 beats on average in a worst-case macroblock and at least one beat. ``m_axi_arvalid`` stays high until ``m_axi_arready``. A request still in the staging register when the core enters reset is dropped, because it was never presented. Read beats enter a register stage with a skid entry. ``m_axi_rready`` is a register, low when the skid entry will be full, so that a beat that arrives in the cycle after the stage fills is kept. Each beat is pushed into the read-data FIFO as ``{RLAST, RRESP, RDATA}``.
+``vdec_axi`` loads a request from the request FIFO straight into the AR register while that register is empty, the core is out of reset, and fewer than 127 bursts are pending. ``m_axi_arready`` only clears ``m_axi_arvalid``, which stays high until then. A request can leave every second cycle, which is enough because a burst carries 2.5 beats on average in a worst-case macroblock and at least one beat.
+
+The input register takes ``m_axi_rvalid`` (qualified by ``m_axi_rready``), RDATA, RRESP and RLAST in every fabric cycle, without an enable. Its beat is pushed into the read-data FIFO as ``{RLAST, RRESP, RDATA}`` when the FIFO has room and no older beat waits. Otherwise it goes into one of two holding entries, which are emptied in order ahead of newer beats. ``m_axi_rready`` is a register that is high only while both holding entries will be empty. Two entries are needed because one beat can sit in the input register and a second one be accepted on the bus before ``m_axi_rready`` falls. The beat offered to the FIFO is selected by a one-hot register, so the FIFO storage sees an AND-OR mux with an early select.
 
 .. list-table::
    :header-rows: 1
@@ -142,30 +144,34 @@ Fabric side
    * - Register
      - Function
    * - ``pending``
-     - Bursts loaded into the AR register whose last beat has not left the beat stage (7 bits).
+     - Bursts loaded into the AR register whose last beat has not been pushed or discarded (7 bits).
    * - ``drop``
      - Bursts whose beats are discarded. It follows ``pending`` while the core is in reset and counts down by RLAST afterwards.
+   * - ``discard``
+     - Set in the cycle after the core is seen in reset and while ``drop`` is not 0. Beats are discarded while it is set.
 
-Both registers and the AR register are reset by the fabric reset alone.
+These registers and the AR register are reset by the fabric reset alone.
 
 Resets
 ------
 
-The core reset clears the whole core side. While the core is in reset (``core_rst_n`` low at ``vdec_axi``), the fabric side pops no request, keeps a request already on AR until it is accepted, and discards every beat. After the core reset ends it keeps discarding the beats of every burst that was pending during the reset, by the ``drop`` count, so that stale beats never reach the new core state.
+The core reset clears the whole core side. While the core is in reset (``core_rst_n`` low at ``vdec_axi``), the fabric side pops no request, keeps a request already on AR until it is accepted, and discards every beat. A beat pushed in the first cycle of the reset, before ``discard`` is set, is lost with the FIFO contents. After the core reset ends it keeps discarding the beats of every burst that was pending during the reset, by the ``drop`` count, so that stale beats never reach the new core state.
 
-When the core sees the fabric in reset (``fab_rst_n`` low), the request pipeline and the beat path are flushed, the bursts-in-flight count is cleared, every slot in fetch becomes done with ``failed`` set, and ``err_set`` pulses. A slot that is already filled completes normally, because its rows only wait for their writes. Waiting macroblocks stay waiting until the fabric is out of reset, except those without inter blocks, which need no fetch. During the fabric reset ``m_axi_arvalid`` and ``m_axi_rready`` are low, and ``m_axi_rready`` rises at edge 3 of ``clk_fab`` after ``fab_rst_n`` rises.
+The core follows ``fab_rst_n`` through three registered copies, one for the slot states (``fab_down_slot``), one for the request side (``fab_down_req``) and one for the beat side (``fab_down_beat``). When the core sees the fabric in reset, the request pipeline and the beat path are flushed, the bursts-in-flight count is cleared, every slot in fetch becomes done with ``failed`` set, and ``err_set`` pulses. These actions are applied in the cycle in which ``err_set`` pulses, the first after ``fab_rst_n`` falls. A macroblock that starts in the cycle before fails with the others, and a beat taken in that cycle is merged normally. A slot that is already filled completes normally, because its rows only wait for their writes. Waiting macroblocks stay waiting until the fabric is out of reset, except those without inter blocks, which need no fetch. During the fabric reset ``m_axi_arvalid`` and ``m_axi_rready`` are low, and ``m_axi_rready`` rises at edge 3 of ``clk_fab`` after ``fab_rst_n`` rises.
 
 Asynchronous FIFO
 -----------------
 
-``vdec_afifo`` keeps its storage (``DEPTH`` entries of ``WIDTH`` bits, no reset) in the write domain. The read side reads it through a mux addressed by its own pointer, and an entry is read only after the synchronized write pointer covers it. Pointers are Gray-coded with one extra bit and cross through ``vdec_sync`` chains of three stages per bit. The FIFO is full when the write pointer equals the synchronized read pointer with its two top bits inverted.
+``vdec_afifo`` keeps its storage (``DEPTH`` entries of ``WIDTH`` bits, no reset) in the write domain. The read side reads it through an AND-OR mux selected by a one-hot copy of its own pointer, and an entry is read only after the synchronized write pointer covers it. Pointers are Gray-coded with one extra bit and cross through ``vdec_sync`` chains of three stages per bit. ``wready`` and ``rvalid`` are registers, computed from the next value of the own pointer and the synchronized pointer of the other side, so the units on both sides see them as flip-flops. The FIFO is full when the next write pointer equals the synchronized read pointer with its two top bits inverted.
 
-Each half is cleared asynchronously by its own domain's reset and synchronously while the other domain's reset, brought in through a two-stage ``vdec_sync`` reset by its own domain, is low. While the other domain is in reset, ``wready`` or ``rvalid`` is held low. The reset path has one stage fewer than the pointer path, so a half stops transferring before the other half's cleared pointer arrives. No other signal crosses.
+Each half is cleared asynchronously by its own domain's reset and synchronously while the other domain's reset, brought in through a two-stage ``vdec_sync`` reset by its own domain, is low. While the other domain is in reset, ``wready`` or ``rvalid`` is held low from the cycle after the synchronized reset falls. The reset path has one stage fewer than the pointer path, and both reach the status registers in the same way, so a half stops transferring before the other half's cleared pointer arrives. No other signal crosses.
 
 Choices where the contract is open
 ----------------------------------
 
 The plan asks for a queue of burst descriptors of about 16 entries. At one beat a cycle a worst-case macroblock keeps about 50 bursts in flight over a round trip of 128 fabric cycles, and 16 descriptors would limit the fetch to about 0.3 beats a cycle. The unit therefore regenerates the descriptors on the beat side, as described above, and limits the bursts in flight to 48 with a counter.
+
+The interface asks for a register stage with a skid entry on the R channel. Because the input register here has no enable and ``m_axi_rready`` is registered, the unit uses two holding entries behind it. ``m_axi_rready`` still falls only while beats wait for room in the read-data FIFO, and it rises at edge 3 after the fabric reset.
 
 ``err_set`` pulses on every fabric reset that the core sees, also when no fetch was in progress, because the interface table sets ``cmd_err`` on a fabric reset without condition.
 
@@ -188,11 +194,11 @@ The unit testbench measures the fetch on a run of 120 worst-case macroblocks (bo
      - Core cycles a macroblock
      - Beats a cycle
    * - 64
-     - 238
-     - 0.78
-   * - 128
      - 244
      - 0.76
+   * - 128
+     - 248
+     - 0.75
 
 Cell counts come from Yosys (``synth``, then mapping to the slow SG13G2 library with ABC), before buffering.
 
@@ -205,25 +211,59 @@ Cell counts come from Yosys (``synth``, then mapping to the slow SG13G2 library 
      - Flip-flops
      - Area (um2)
    * - ``vdec_ref``
-     - 18,216
-     - 3,226
-     - 327,666
+     - 19,506
+     - 3,352
+     - 336,318
    * - ``vdec_axi``
-     - 1,199
-     - 362
-     - 27,034
+     - 1,257
+     - 458
+     - 32,695
    * - ``u_rdf`` (131 bits)
-     - 3,369
-     - 1,090
-     - 84,635
+     - 2,947
+     - 1,100
+     - 81,233
    * - ``u_reqf`` (40 bits)
-     - 1,104
-     - 362
-     - 27,761
+     - 1,012
+     - 372
+     - 27,270
 
-The unit, with 23,888 cells and 5,040 flip-flops, is well above the plan's estimate of 6,500 cells and 3,000 flip-flops. Taking the 16 compensation lanes out of ``vdec_ref`` removes 5,435 cells. The header store (six entries of 207 bits with their enables and the read port) takes about 3,300 cells by count of its flip-flops and muxes, and the two FIFOs 4,473, most of it in their storage. A single 8-lane compensation unit on the SRAM write side would save about 3,000 cells, but it allows one window write a cycle for both SRAMs, which would lengthen a worst-case macroblock when the interpolator reads both SRAMs in the same cycles.
+The unit, with 24,722 cells and 5,282 flip-flops, is well above the plan's estimate of 6,500 cells and 3,000 flip-flops. Most of it is in the 16 compensation lanes, the header store (six entries of 207 bits with their enables and the read port) and the FIFO storage. A single 8-lane compensation unit on the SRAM write side would save about 3,000 cells, but it allows one window write a cycle for both SRAMs, which would lengthen a worst-case macroblock when the interpolator reads both SRAMs in the same cycles.
 
-After a rough placement of ``vdec_ref`` at 45% utilization and buffering of high-fanout nets by OpenROAD (``repair_design``, no timing repair, slow corner, ideal clock), the worst register-to-register path has a slack of +0.01 ns at 8.417 ns with 0.25 ns of uncertainty. It runs through a compensation lane from ``b0_gain`` to ``b1_data``. ``vdec_axi`` meets 7.518 ns in the same run with a register-to-register slack of 3.4 ns, and with 3.75 ns of input and output delay on ``m_axi_*`` its worst port path (``m_axi_rvalid`` to the beat register) has a slack of 1.3 ns. The crossing paths through the FIFO read muxes were not timed here.
+Timing
+------
+
+The unit is checked alone. The four modules and the two reset crossings of the top level are synthesized flat with the flow's Yosys settings (33,166 cells, 5,218 flip-flops), placed at 50% utilization, and repaired by OpenROAD (``repair_design``, then ``repair_timing`` with a setup margin of 0.8 ns) at the slow corner with 5% derates and ideal clocks. Ports that face other units carry 3.37 ns of input or output delay on ``clk_core``, the AXI ports 3.75 ns on ``clk_fab``, and paths between the clocks are bounded to 7.518 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Paths
+     - Slack before timing repair (ns)
+     - Slack after timing repair (ns)
+   * - ``clk_core``, register to register
+     - -0.15
+     - +0.90
+   * - ``clk_core``, from inputs
+     - -0.92
+     - +0.84
+   * - ``clk_core``, to outputs
+     - -2.42
+     - +0.75
+   * - ``clk_core``, input to output
+     - -1.95
+     - -0.96
+   * - ``clk_fab``, register to register
+     - +1.81
+     - +1.81
+   * - ``clk_fab``, from ``m_axi_*``
+     - +2.07
+     - +2.06
+   * - ``clk_fab``, to ``m_axi_*``
+     - +2.48
+     - +2.48
+
+The input-to-output paths are the pass-through of the interpolator's window request to ``win_req``, ``win_we`` and ``win_addr``, which the SRAM wrapper registers. They fail here only because both of their ends carry 40% of the period. Hold is met in the same run, with the least margin (+0.10 ns) from ``m_axi_rdata`` to the input register.
 
 Unit test
 ---------
@@ -253,4 +293,4 @@ The unit testbench connects ``vdec_ref``, both FIFOs, ``vdec_axi`` and the two w
      - Eight macroblocks after reset, no unknown control output, request or write address
      - pass
 
-After every core reset the testbench presents a header in the first cycle after ``rst_n`` rises, and it is accepted at the next edge. After every fabric reset ``m_axi_rready`` rises at edge 3 of ``clk_fab``. A stale beat reaching the core after a core reset would shift every later window, so the window comparison after the reset also shows that the fabric side drops them. With this version of the unit the eleven runs of the top-level testbench pass with the seeds of the sign-off list, and ``core_reset``, ``fab_reset``, ``inter_b``, ``edges`` and ``frames`` also pass with seeds 21 to 24.
+After every core reset the testbench presents a header in the first cycle after ``rst_n`` rises, and it is accepted at the next edge. After every fabric reset ``m_axi_rready`` rises at edge 3 of ``clk_fab``. A stale beat reaching the core after a core reset would shift every later window, so the window comparison after the reset also shows that the fabric side drops them. With this version of the unit the eleven runs of the top-level testbench pass with the seeds of the sign-off list.

@@ -27,9 +27,9 @@ module vdec_afifo #(
 
   logic [AW:0] rgray_w;
   logic        rrst_w_n;
-  logic        wfull;
   logic        wpush;
-  logic [AW:0] wbin_inc;
+  logic [AW:0] wbin_next;
+  logic [AW:0] wgray_next;
 
   vdec_sync #(.STAGES(2)) u_rrst_w (
     .clk   (wclk),
@@ -47,23 +47,25 @@ module vdec_afifo #(
     );
   end
 
-  // compare with the top two bits inverted for full
-  assign wfull    = (wgray == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
-  assign wready   = rrst_w_n & ~wfull;
-  assign wpush    = wvalid & wready;
-  assign wbin_inc = wbin + 1'b1;
+  assign wpush      = wvalid & wready;
+  assign wbin_next  = wbin + {{AW{1'b0}}, wpush};
+  assign wgray_next = wbin_next ^ (wbin_next >> 1);
 
-  // clear while the read domain is in reset
+  // Register wready from the next pointer, so that the writer's enables start at a flop.
+  // Full is the next pointer equal to the read pointer with its top two bits inverted.
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
-      wbin  <= '0;
-      wgray <= '0;
+      wbin   <= '0;
+      wgray  <= '0;
+      wready <= 1'b0;
     end else if (!rrst_w_n) begin
-      wbin  <= '0;
-      wgray <= '0;
-    end else if (wpush) begin
-      wbin  <= wbin_inc;
-      wgray <= wbin_inc ^ (wbin_inc >> 1);
+      wbin   <= '0;
+      wgray  <= '0;
+      wready <= 1'b0;
+    end else begin
+      wbin   <= wbin_next;
+      wgray  <= wgray_next;
+      wready <= (wgray_next != {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
     end
   end
 
@@ -75,10 +77,12 @@ module vdec_afifo #(
 
   // pop on the read side
 
-  logic [AW:0] wgray_r;
-  logic        wrst_r_n;
-  logic        rpop;
-  logic [AW:0] rbin_inc;
+  logic [AW:0]      wgray_r;
+  logic             wrst_r_n;
+  logic             rpop;
+  logic [AW:0]      rbin_next;
+  logic [AW:0]      rgray_next;
+  logic [DEPTH-1:0] rsel;
 
   vdec_sync #(.STAGES(2)) u_wrst_r (
     .clk   (rclk),
@@ -96,24 +100,39 @@ module vdec_afifo #(
     );
   end
 
-  assign rvalid   = wrst_r_n & (rgray != wgray_r);
-  assign rpop     = rvalid & rready;
-  assign rbin_inc = rbin + 1'b1;
+  assign rpop       = rvalid & rready;
+  assign rbin_next  = rbin + {{AW{1'b0}}, rpop};
+  assign rgray_next = rbin_next ^ (rbin_next >> 1);
 
-  // read an entry once the synchronized write pointer covers it
-  assign rdata = mem[rbin[AW-1:0]];
-
-  // clear while the write domain is in reset
+  // Keep a one-hot copy of the read pointer, so that the data mux has an early select.
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
-      rbin  <= '0;
-      rgray <= '0;
+      rbin   <= '0;
+      rgray  <= '0;
+      rsel   <= DEPTH'(1);
+      rvalid <= 1'b0;
     end else if (!wrst_r_n) begin
-      rbin  <= '0;
-      rgray <= '0;
-    end else if (rpop) begin
-      rbin  <= rbin_inc;
-      rgray <= rbin_inc ^ (rbin_inc >> 1);
+      rbin   <= '0;
+      rgray  <= '0;
+      rsel   <= DEPTH'(1);
+      rvalid <= 1'b0;
+    end else begin
+      rbin   <= rbin_next;
+      rgray  <= rgray_next;
+      rvalid <= (rgray_next != wgray_r);
+      if (rpop) begin
+        rsel <= {rsel[DEPTH-2:0], rsel[DEPTH-1]};
+      end
+    end
+  end
+
+  // read an entry once the synchronized write pointer covers it
+  always_comb begin
+    rdata = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rsel[i]) begin
+        rdata = rdata | mem[i];
+      end
     end
   end
 

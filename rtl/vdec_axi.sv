@@ -22,127 +22,148 @@ module vdec_axi (
 
   logic [6:0] pending;
   logic [6:0] drop;
-  logic       ar_load;
   logic       finish;
 
-  // Take each request into a staging register first, so that m_axi_arready
-  // never reaches the FIFO pointers.
-  logic        next_valid;
-  logic [39:0] next_data;
-
-  assign reqf_ready = !next_valid && core_rst_n && (pending != 7'h7f);
-  assign ar_load    = next_valid && (!m_axi_arvalid || m_axi_arready);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_valid <= 1'b0;
-    end else if (!core_rst_n) begin
-      next_valid <= 1'b0;
-    end else if (reqf_valid && reqf_ready) begin
-      next_valid <= 1'b1;
-    end else if (ar_load) begin
-      next_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reqf_ready) begin
-      next_data <= reqf_data;
-    end
-  end
-
   // load the AR register
+
+  logic ar_load;
+
+  // Load AR only while it is empty, so that m_axi_arready reaches only m_axi_arvalid.
+  // A request can still leave every second cycle.
+  assign reqf_ready = !m_axi_arvalid && core_rst_n && (pending != 7'h7f);
+  assign ar_load    = reqf_valid && reqf_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
-      m_axi_araddr  <= '0;
-      m_axi_arlen   <= '0;
-    end else if (ar_load && core_rst_n) begin
+    end else if (ar_load) begin
       m_axi_arvalid <= 1'b1;
-      m_axi_araddr  <= next_data[39:8];
-      m_axi_arlen   <= next_data[7:0];
     end else if (m_axi_arready) begin
       m_axi_arvalid <= 1'b0;
     end
   end
 
-  // capture read beats with a skid entry
-
-  logic         beat_valid;
-  logic [130:0] beat;
-  logic         skid_valid;
-  logic [130:0] skid;
-  logic         accept;
-  logic         discard;
-  logic         drain;
-  logic         beat_free;
-  logic         skid_valid_next;
-
-  assign accept    = m_axi_rvalid & m_axi_rready;
-  assign discard   = ~core_rst_n | (drop != 7'd0);
-  assign drain     = beat_valid & (discard | rdf_ready);
-  assign beat_free = ~beat_valid | drain;
-
-  assign rdf_valid = beat_valid & ~discard;
-  assign rdf_data  = beat;
-
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (beat_free) begin
-      skid_valid_next = skid_valid & accept;
-    end else if (accept) begin
-      skid_valid_next = 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_araddr <= '0;
+      m_axi_arlen  <= '0;
+    end else if (ar_load) begin
+      m_axi_araddr <= reqf_data[39:8];
+      m_axi_arlen  <= reqf_data[7:0];
     end
   end
 
+  // capture every beat in the input register
+
+  logic         in_valid;
+  logic [130:0] in_beat;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid   <= 1'b0;
-      skid_valid   <= 1'b0;
-      m_axi_rready <= 1'b0;
+      in_valid <= 1'b0;
     end else begin
-      if (beat_free) begin
-        beat_valid <= skid_valid | accept;
-      end
-      skid_valid   <= skid_valid_next;
-      m_axi_rready <= ~skid_valid_next;
+      in_valid <= m_axi_rvalid & m_axi_rready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_free) begin
-      if (skid_valid) begin
-        beat <= skid;
-      end else if (accept) begin
-        beat <= {m_axi_rlast, m_axi_rresp, m_axi_rdata};
-      end
+    in_beat <= {m_axi_rlast, m_axi_rresp, m_axi_rdata};
+  end
+
+  // hold beats the FIFO cannot take
+
+  logic [1:0]   skid_valid;
+  logic [1:0]   skid_valid_next;
+  logic [130:0] skid [2];
+  logic         skid_rd;
+  logic         skid_rd_next;
+  logic         skid_wr;
+  logic         skid_any;
+  logic [2:0]   head_select;
+  logic         head_valid;
+  logic         discard;
+  logic         take;
+  logic         hold;
+
+  // The input register is rewritten every cycle and rready reacts a cycle late, so two
+  // entries are needed: one for the beat in the input register and one still on the bus.
+  assign skid_any   = skid_valid[skid_rd];
+  assign head_valid = skid_any | in_valid;
+  assign take       = head_valid & (discard | rdf_ready);
+  assign hold       = in_valid & (skid_any | ~take);
+
+  assign rdf_valid = head_valid & ~discard;
+  assign rdf_data  = ({131{head_select[0]}} & skid[0]) | ({131{head_select[1]}} & skid[1])
+                   | ({131{head_select[2]}} & in_beat);
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    skid_rd_next    = skid_rd;
+    if (skid_any && take) begin
+      skid_valid_next[skid_rd] = 1'b0;
+      skid_rd_next             = !skid_rd;
     end
-    if (accept & (skid_valid | ~beat_free)) begin
-      skid <= {m_axi_rlast, m_axi_rresp, m_axi_rdata};
+    if (hold) begin
+      skid_valid_next[skid_wr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid   <= '0;
+      skid_rd      <= 1'b0;
+      skid_wr      <= 1'b0;
+      head_select  <= 3'b100;
+      m_axi_rready <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      skid_rd    <= skid_rd_next;
+      // select the head one-hot a cycle ahead of the push
+      head_select[0] <= skid_valid_next[0] && !skid_rd_next;
+      head_select[1] <= skid_valid_next[1] && skid_rd_next;
+      head_select[2] <= !skid_valid_next[skid_rd_next];
+      if (hold) begin
+        skid_wr <= !skid_wr;
+      end
+      m_axi_rready <= (skid_valid_next == 2'b00);
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    always_ff @(posedge clk) begin
+      if (hold && skid_wr == e) begin
+        skid[e] <= in_beat;
+      end
     end
   end
 
   // count pending bursts and those to drop after a core reset
-  logic       issued;
   logic [6:0] pending_next;
+  logic [6:0] drop_next;
 
-  assign finish       = drain & beat[130];
-  assign pending_next = pending + {6'd0, issued} - {6'd0, finish};
+  assign finish       = take & rdf_data[130];
+  assign pending_next = pending + {6'd0, ar_load} - {6'd0, finish};
 
-  // Count an AR load one cycle late, to keep m_axi_arready off the counter adder.
+  always_comb begin
+    drop_next = drop;
+    if (!core_rst_n) begin
+      drop_next = pending_next;
+    end else if (finish && drop != 7'd0) begin
+      drop_next = drop - 7'd1;
+    end
+  end
+
+  // Register the discard decision, because core_rst_n would otherwise reach the FIFO storage.
+  // A beat pushed in the first cycle of a core reset is lost when the FIFO clears at the next edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued  <= 1'b0;
       pending <= '0;
       drop    <= '0;
+      discard <= 1'b1;
     end else begin
-      issued  <= ar_load && core_rst_n;
       pending <= pending_next;
-      if (!core_rst_n) begin
-        drop <= pending_next;
-      end else if (finish && drop != 7'd0) begin
-        drop <= drop - 1'b1;
-      end
+      drop    <= drop_next;
+      discard <= !core_rst_n || (drop_next != 7'd0);
     end
   end
 

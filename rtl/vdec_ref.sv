@@ -56,15 +56,6 @@ module vdec_ref
     return (slot == 3'd5) ? 3'd0 : slot + 3'd1;
   endfunction
 
-  // map a part to its stored vector
-  function automatic logic [2:0] vector_index(input logic chroma, input logic fourmv,
-                                              input logic win, input logic part);
-    if (!chroma) begin
-      return fourmv ? {1'b0, win, part} : {2'b00, win};
-    end
-    return (!fourmv && win) ? 3'd3 : 3'd4;
-  endfunction
-
   function automatic logic signed [15:0] clamp_plane(input logic signed [15:0] v,
                                                      input logic [10:0] size);
     if (v < 0) begin
@@ -76,10 +67,38 @@ module vdec_ref
     return v;
   endfunction
 
-  logic fab_ok;
-  logic fab_ok_q;
+  // Follow the fabric reset in registers, one copy for each side. Each block carries keep,
+  // so that synthesis does not merge the copies.
+  logic fab_down_slot;
+  logic fab_down_req;
+  logic fab_down_beat;
 
-  assign fab_ok = fab_rst_n;
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fab_down_slot <= 1'b1;
+    end else begin
+      fab_down_slot <= !fab_rst_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fab_down_req <= 1'b1;
+    end else begin
+      fab_down_req <= !fab_rst_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fab_down_beat <= 1'b1;
+    end else begin
+      fab_down_beat <= !fab_rst_n;
+    end
+  end
 
   // track the slot ring
 
@@ -131,8 +150,25 @@ module vdec_ref
   logic       grant_out;
   logic [2:0] grant_slot;
   logic [1:0] port_owner;
-  logic [5:0] port_select;
   entry_t     port;
+
+  localparam int ENTRY_BITS  = $bits(entry_t);
+  localparam int PORT_COPIES = 4;
+  localparam int PORT_GROUP  = (ENTRY_BITS + PORT_COPIES - 1) / PORT_COPIES;
+  // fourmv sits below mbx, mby and intra (20 bits) in an entry
+  localparam int FOURMV_BIT  = ENTRY_BITS - 21;
+
+  logic [PORT_COPIES-1:0][5:0] port_select;
+  logic [ENTRY_BITS-1:0]       port_bits;
+  logic                        port_fourmv;
+  logic                        grant_fourmv;
+  logic [ENTRY_BITS-1:0]       store_bits [6];
+  logic [5:0]                  store_fourmv;
+
+  for (genvar i = 0; i < 6; i++) begin : g_store_bits
+    assign store_bits[i]   = store[i];
+    assign store_fourmv[i] = store_bits[i][FOURMV_BIT];
+  end
 
   assign port_free  = (port_owner == OWN_NONE);
   assign grant_beat = port_free && port_beat;
@@ -140,11 +176,22 @@ module vdec_ref
   assign grant_out  = port_free && port_out && !port_beat && !port_req;
   assign grant_slot = grant_beat ? beat_ptr : (grant_req ? req_ptr : out_ptr);
 
+  // pick fourmv of the granted slot, which decides the vector fields of mb
+  always_comb begin
+    grant_fourmv = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      if (grant_slot == 3'(i)) begin
+        grant_fourmv = store_fourmv[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_owner  <= OWN_NONE;
-      port_select <= '0;
+      port_fourmv <= 1'b0;
     end else begin
+      port_fourmv <= grant_fourmv;
       if (grant_beat) begin
         port_owner <= OWN_BEAT;
       end else if (grant_req) begin
@@ -154,20 +201,40 @@ module vdec_ref
       end else begin
         port_owner <= OWN_NONE;
       end
-      for (int i = 0; i < 6; i++) begin
-        port_select[i] <= (grant_slot == 3'(i));
+    end
+  end
+
+  // Keep four copies of the slot select, each driving a quarter of the mux.
+  for (genvar c = 0; c < PORT_COPIES; c++) begin : g_port_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_select[c] <= '0;
+      end else begin
+        for (int i = 0; i < 6; i++) begin
+          port_select[c][i] <= (grant_slot == 3'(i));
+        end
       end
     end
   end
 
-  always_comb begin
-    port = '0;
-    for (int i = 0; i < 6; i++) begin
-      if (port_select[i]) begin
-        port = port | store[i];
+  for (genvar c = 0; c < PORT_COPIES; c++) begin : g_port_mux
+    localparam int LOW   = c * PORT_GROUP;
+    localparam int WIDTH = (LOW + PORT_GROUP > ENTRY_BITS) ? ENTRY_BITS - LOW : PORT_GROUP;
+
+    logic [WIDTH-1:0] group;
+
+    always_comb begin
+      group = '0;
+      for (int i = 0; i < 6; i++) begin
+        group = group | ({WIDTH{port_select[c][i]}} & store_bits[i][LOW+:WIDTH]);
       end
     end
+
+    assign port_bits[LOW+:WIDTH] = group;
   end
+
+  assign port = entry_t'(port_bits);
 
   // step the slot states
   for (genvar s = 0; s < 6; s++) begin : g_slot
@@ -180,7 +247,7 @@ module vdec_ref
         failed[s] <= 1'b0;
       end else if (req_start && req_ptr == s) begin
         state[s] <= req_none ? S_DONE : S_FETCH;
-      end else if (!fab_ok && state[s] == S_FETCH) begin
+      end else if (fab_down_slot && state[s] == S_FETCH) begin
         state[s]  <= S_DONE;
         failed[s] <= 1'b1;
       end else if (filled_set && filled_slot == s) begin
@@ -200,9 +267,7 @@ module vdec_ref
       beat_ptr  <= '0;
       out_ptr   <= '0;
       ahead     <= '0;
-      fab_ok_q  <= 1'b0;
     end else begin
-      fab_ok_q <= fab_ok;
       if (accept) begin
         alloc_ptr <= next_slot(alloc_ptr);
       end
@@ -237,12 +302,13 @@ module vdec_ref
   logic [4:0]       rs_row;
   logic             rs_win;
   logic             rs_part;
+  logic [4:0]       rs_vector;
   logic             q_adv;
 
   assign port_req  = !req_loaded && !req_run && (state[req_ptr] == S_WAIT);
   assign req_load  = (port_owner == OWN_REQ);
   assign req_none  = (rq_dir == DIR_NONE);
-  assign req_start = req_loaded && (req_none || fab_ok);
+  assign req_start = req_loaded && (req_none || !fab_down_req);
   assign rs_start  = req_start && !req_none;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -257,7 +323,7 @@ module vdec_ref
       end
       if (rs_start) begin
         req_run <= 1'b1;
-      end else if (!fab_ok || rs_done) begin
+      end else if (fab_down_req || rs_done) begin
         req_run <= 1'b0;
       end
     end
@@ -277,7 +343,7 @@ module vdec_ref
   vdec_ref_seq u_req_seq (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (!fab_ok),
+    .flush     (fab_down_req),
     .start     (rs_start),
     .fourmv    (rq_fourmv),
     .dir       (rq_dir),
@@ -290,14 +356,15 @@ module vdec_ref
     .win       (rs_win),
     .part      (rs_part),
     .last_part (),
-    .last      ()
+    .last      (),
+    .vector    (rs_vector)
   );
 
   // select the vector and the origin of the part
   logic               q0_valid;
   logic signed [15:0] q0_ox;
   logic signed [15:0] q0_oy;
-  logic signed [15:0] q0_span;
+  logic signed [15:0] q0_far;
   logic signed [15:0] q0_vx;
   logic signed [15:0] q0_vy;
   logic               q0_chroma;
@@ -306,19 +373,24 @@ module vdec_ref
   logic [31:0]        rs_vec;
   logic signed [15:0] rs_ox;
   logic signed [15:0] rs_oy;
-  logic signed [15:0] rs_span;
+  logic signed [15:0] rs_far;
 
-  assign rs_vec = rq_vec[vector_index(rs_chroma, rq_fourmv, rs_win, rs_part)];
+  always_comb begin
+    rs_vec = '0;
+    for (int k = 0; k < 5; k++) begin
+      rs_vec = rs_vec | ({32{rs_vector[k]}} & rq_vec[k]);
+    end
+  end
 
   always_comb begin
     if (rs_chroma) begin
-      rs_ox   = $signed({6'd0, rq_mbx, 3'd0});
-      rs_oy   = $signed({6'd0, rq_mby, 3'd0});
-      rs_span = 16'sd8;
+      rs_ox  = $signed({6'd0, rq_mbx, 3'd0});
+      rs_oy  = $signed({6'd0, rq_mby, 3'd0});
+      rs_far = rs_ox + 16'sd8;
     end else begin
-      rs_ox   = $signed({5'd0, rq_mbx, 4'd0}) + ((rq_fourmv && rs_part) ? 16'sd7 : -16'sd1);
-      rs_oy   = $signed({5'd0, rq_mby, 4'd0}) + ((rq_fourmv && rs_win) ? 16'sd7 : -16'sd1);
-      rs_span = rq_fourmv ? 16'sd10 : 16'sd18;
+      rs_ox  = $signed({5'd0, rq_mbx, 4'd0}) + ((rq_fourmv && rs_part) ? 16'sd7 : -16'sd1);
+      rs_oy  = $signed({5'd0, rq_mby, 4'd0}) + ((rq_fourmv && rs_win) ? 16'sd7 : -16'sd1);
+      rs_far = rs_ox + (rq_fourmv ? 16'sd10 : 16'sd18);
     end
   end
 
@@ -326,7 +398,7 @@ module vdec_ref
     if (q_adv) begin
       q0_ox     <= rs_ox;
       q0_oy     <= rs_oy + $signed({11'd0, rs_row});
-      q0_span   <= rs_span;
+      q0_far    <= rs_far;
       q0_vx     <= $signed(rs_vec[31:16]) >>> 2;
       q0_vy     <= $signed(rs_vec[15:0]) >>> 2;
       q0_chroma <= rs_chroma;
@@ -343,15 +415,19 @@ module vdec_ref
   logic               q1_chroma;
   logic               q1_part;
   logic               q1_dir;
+  logic [10:0]        q1_plane_w;
+  logic [10:0]        q1_plane_h;
 
   always_ff @(posedge clk) begin
     if (q_adv) begin
-      q1_x0     <= q0_ox + q0_vx;
-      q1_x1     <= q0_ox + q0_vx + q0_span;
-      q1_y      <= q0_oy + q0_vy;
-      q1_chroma <= q0_chroma;
-      q1_part   <= q0_part;
-      q1_dir    <= q0_dir;
+      q1_x0      <= q0_ox + q0_vx;
+      q1_x1      <= q0_far + q0_vx;
+      q1_y       <= q0_oy + q0_vy;
+      q1_plane_w <= q0_chroma ? 11'((pic.width + 11'd1) >> 1) : pic.width;
+      q1_plane_h <= q0_chroma ? 11'((pic.height + 11'd1) >> 1) : pic.height;
+      q1_chroma  <= q0_chroma;
+      q1_part    <= q0_part;
+      q1_dir     <= q0_dir;
     end
   end
 
@@ -362,18 +438,14 @@ module vdec_ref
   logic [10:0]        q2_line;
   logic [8:0]         q2_stride;
   logic [27:0]        q2_base;
-  logic [10:0]        plane_w;
-  logic [10:0]        plane_h;
   logic signed [15:0] q1_xa;
   logic signed [15:0] q1_xb;
   logic signed [15:0] q1_yc;
   logic [31:0]        q1_base;
 
-  assign plane_w = q1_chroma ? 11'((pic.width + 11'd1) >> 1) : pic.width;
-  assign plane_h = q1_chroma ? 11'((pic.height + 11'd1) >> 1) : pic.height;
-  assign q1_xa   = clamp_plane(q1_x0, plane_w);
-  assign q1_xb   = clamp_plane(q1_x1, plane_w);
-  assign q1_yc   = clamp_plane(q1_y, plane_h);
+  assign q1_xa = clamp_plane(q1_x0, q1_plane_w);
+  assign q1_xb = clamp_plane(q1_x1, q1_plane_w);
+  assign q1_yc = clamp_plane(q1_y, q1_plane_h);
 
   always_comb begin
     case ({q1_chroma, q1_part, q1_dir})
@@ -441,7 +513,7 @@ module vdec_ref
       q3_valid   <= 1'b0;
       reqf_valid <= 1'b0;
       sec_valid  <= 1'b0;
-    end else if (!fab_ok) begin
+    end else if (fab_down_req) begin
       q0_valid   <= 1'b0;
       q1_valid   <= 1'b0;
       q2_valid   <= 1'b0;
@@ -492,13 +564,15 @@ module vdec_ref
   logic             bs_part;
   logic             bs_last_part;
   logic             bs_last;
+  logic [4:0]       bs_vector;
   logic             t_adv;
   logic             pop;
   logic             b_adv;
+  logic             b_adv_ctl;
 
   // Check the slot again at load, because a fabric reset can fail it after the grant.
-  assign port_beat  = fab_ok && !beat_run && (ahead != 3'd0) && (state[beat_ptr] == S_FETCH);
-  assign beat_start = (port_owner == OWN_BEAT) && fab_ok && (state[beat_ptr] == S_FETCH);
+  assign port_beat  = !fab_down_beat && !beat_run && (ahead != 3'd0) && (state[beat_ptr] == S_FETCH);
+  assign beat_start = (port_owner == OWN_BEAT) && !fab_down_beat && (state[beat_ptr] == S_FETCH);
   assign beat_skip  = !beat_run && (ahead != 3'd0) && (state[beat_ptr] != S_FETCH)
                    && (port_owner != OWN_BEAT);
 
@@ -510,7 +584,7 @@ module vdec_ref
       if (beat_start) begin
         beat_run  <= 1'b1;
         beat_slot <= beat_ptr;
-      end else if (!fab_ok || bs_done) begin
+      end else if (fab_down_beat || bs_done) begin
         beat_run <= 1'b0;
       end
     end
@@ -528,7 +602,7 @@ module vdec_ref
   vdec_ref_seq u_beat_seq (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (!fab_ok),
+    .flush     (fab_down_beat),
     .start     (beat_start),
     .fourmv    (port.fourmv),
     .dir       (port.dir),
@@ -541,7 +615,8 @@ module vdec_ref
     .win       (bs_win),
     .part      (bs_part),
     .last_part (bs_last_part),
-    .last      (bs_last)
+    .last      (bs_last),
+    .vector    (bs_vector)
   );
 
   // compute the part origin and far edge
@@ -557,26 +632,35 @@ module vdec_ref
   logic [2:0]         t1_slot;
   logic               t1_last_part;
   logic               t1_last;
+  logic [10:0]        t1_plane_w;
+  logic [15:0]        bs_vector_x;
   logic signed [15:0] bs_vx;
   logic signed [15:0] bs_ox;
-  logic signed [15:0] bs_span;
+  logic signed [15:0] bs_far;
 
-  assign bs_vx = $signed(bq_vx[vector_index(bs_chroma, bq_fourmv, bs_win, bs_part)]) >>> 2;
+  always_comb begin
+    bs_vector_x = '0;
+    for (int k = 0; k < 5; k++) begin
+      bs_vector_x = bs_vector_x | ({16{bs_vector[k]}} & bq_vx[k]);
+    end
+  end
+
+  assign bs_vx = $signed(bs_vector_x) >>> 2;
 
   always_comb begin
     if (bs_chroma) begin
-      bs_ox   = $signed({6'd0, bq_mbx, 3'd0});
-      bs_span = 16'sd8;
+      bs_ox  = $signed({6'd0, bq_mbx, 3'd0});
+      bs_far = bs_ox + 16'sd8;
     end else begin
-      bs_ox   = $signed({5'd0, bq_mbx, 4'd0}) + ((bq_fourmv && bs_part) ? 16'sd7 : -16'sd1);
-      bs_span = bq_fourmv ? 16'sd10 : 16'sd18;
+      bs_ox  = $signed({5'd0, bq_mbx, 4'd0}) + ((bq_fourmv && bs_part) ? 16'sd7 : -16'sd1);
+      bs_far = bs_ox + (bq_fourmv ? 16'sd10 : 16'sd18);
     end
   end
 
   always_ff @(posedge clk) begin
     if (t_adv) begin
       t1_x0        <= bs_ox + bs_vx;
-      t1_x1        <= bs_ox + bs_vx + bs_span;
+      t1_x1        <= bs_far + bs_vx;
       t1_chroma    <= bs_chroma;
       t1_win       <= bs_win;
       t1_part      <= bs_part;
@@ -587,6 +671,7 @@ module vdec_ref
       t1_slot      <= beat_slot;
       t1_last_part <= bs_last_part;
       t1_last      <= bs_last;
+      t1_plane_w   <= bs_chroma ? 11'((pic.width + 11'd1) >> 1) : pic.width;
     end
   end
 
@@ -604,14 +689,12 @@ module vdec_ref
   logic [2:0]         t2_slot;
   logic               t2_last_part;
   logic               t2_last;
-  logic [10:0]        t1_plane_w;
   logic signed [15:0] t1_xa;
   logic signed [15:0] t1_xb;
   logic [8:0]         t1_slot_base;
 
-  assign t1_plane_w = t1_chroma ? 11'((pic.width + 11'd1) >> 1) : pic.width;
-  assign t1_xa      = clamp_plane(t1_x0, t1_plane_w);
-  assign t1_xb      = clamp_plane(t1_x1, t1_plane_w);
+  assign t1_xa = clamp_plane(t1_x0, t1_plane_w);
+  assign t1_xb = clamp_plane(t1_x1, t1_plane_w);
 
   always_comb begin
     case (t1_slot)
@@ -745,7 +828,7 @@ module vdec_ref
   logic t3_final;
 
   assign t3_final  = (t3_beat == t3_len);
-  assign rdf_ready = t3_valid && b_adv && fab_ok;
+  assign rdf_ready = t3_valid && b_adv_ctl && !fab_down_beat;
   assign pop       = rdf_valid && rdf_ready;
   assign t_adv     = !t3_valid || (pop && t3_final);
 
@@ -755,7 +838,7 @@ module vdec_ref
       t2_valid <= 1'b0;
       t3_valid <= 1'b0;
       t3_beat  <= '0;
-    end else if (!fab_ok) begin
+    end else if (fab_down_beat) begin
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
       t3_valid <= 1'b0;
@@ -790,8 +873,8 @@ module vdec_ref
   logic [2:0]         b0_slot;
   logic               b0_row_end;
   logic               b0_mb_end;
-  logic [5:0]         b0_gain;
-  logic               b0_negate;
+  logic [3:0][5:0]    b0_gain;
+  logic [3:0]         b0_negate;
   logic signed [17:0] b0_bias;
 
   always_ff @(posedge clk) begin
@@ -812,15 +895,24 @@ module vdec_ref
       b0_slot     <= t3_slot;
       b0_row_end  <= t3_final && t3_last_part;
       b0_mb_end   <= t3_final && t3_last;
-      b0_gain     <= t3_gain;
-      b0_negate   <= t3_negate;
       b0_bias     <= t3_bias;
     end
   end
 
-  // compensate sixteen samples
+  // Keep one copy of the gain for every four lanes, because each bit feeds 128 gates.
+  for (genvar g = 0; g < 4; g++) begin : g_gain
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (b_adv) begin
+        b0_gain[g]   <= t3_gain;
+        b0_negate[g] <= t3_negate;
+      end
+    end
+  end
+
+  // multiply and add in sixteen lanes
   logic               b1_valid;
-  logic [127:0]       b1_data;
+  logic [15:0][9:0]   b1_lane;
   logic [3:0]         b1_lo;
   logic [3:0]         b1_hi;
   logic [4:0]         b1_q_lo;
@@ -836,35 +928,27 @@ module vdec_ref
   logic [2:0]         b1_slot;
   logic               b1_row_end;
   logic               b1_mb_end;
-  logic [127:0]       b0_comp;
+  logic [15:0][9:0]   b0_sum;
 
   // Split the scale into gain + 32, or -64 when LUMSCALE is 0, so that a lane
-  // needs only a 6x8 product.
+  // needs only a 6x8 product. Each lane keeps the sign, an overflow flag and
+  // bits 13:6 of its sum, and the clip waits for the merge stage.
   for (genvar l = 0; l < 16; l++) begin : g_lane
     logic [7:0]         sample;
     logic [13:0]        product;
     logic signed [17:0] acc;
 
-    assign sample  = b0_data[8*l+:8];
-    assign product = b0_gain * sample;
-    assign acc     = $signed({4'd0, product})
-                   + (b0_negate ? -$signed({4'd0, sample, 6'd0}) : $signed({5'd0, sample, 5'd0}))
-                   + b0_bias;
-
-    always_comb begin
-      if (acc < 0) begin
-        b0_comp[8*l+:8] = 8'd0;
-      end else if (acc[17:6] > 12'sd255) begin
-        b0_comp[8*l+:8] = 8'd255;
-      end else begin
-        b0_comp[8*l+:8] = acc[13:6];
-      end
-    end
+    assign sample    = b0_data[8*l+:8];
+    assign product   = b0_gain[l/4] * sample;
+    assign acc       = $signed({4'd0, product})
+                     + (b0_negate[l/4] ? -$signed({4'd0, sample, 6'd0}) : $signed({5'd0, sample, 5'd0}))
+                     + b0_bias;
+    assign b0_sum[l] = {acc[17], acc[16:14] != 3'd0, acc[13:6]};
   end
 
   always_ff @(posedge clk) begin
     if (b_adv) begin
-      b1_data     <= b0_comp;
+      b1_lane     <= b0_sum;
       b1_lo       <= b0_lo;
       b1_hi       <= b0_hi;
       b1_q_lo     <= b0_q_lo;
@@ -881,6 +965,18 @@ module vdec_ref
       b1_row_end  <= b0_row_end;
       b1_mb_end   <= b0_mb_end;
     end
+  end
+
+  // clip the lanes
+  logic [127:0] b1_data;
+
+  for (genvar l = 0; l < 16; l++) begin : g_clip
+    logic negative;
+    logic over;
+
+    assign negative       = b1_lane[l][9];
+    assign over           = b1_lane[l][8];
+    assign b1_data[8*l+:8] = negative ? 8'd0 : (over ? 8'd255 : b1_lane[l][7:0]);
   end
 
   // realign, edge-extend and merge into the row
@@ -911,7 +1007,7 @@ module vdec_ref
   end
 
   assign row_move = row_full && !wbuf_valid[row_win];
-  assign merge    = b1_valid && b_adv && fab_ok;
+  assign merge    = b1_valid && b_adv_ctl && !fab_down_beat;
 
   for (genvar q = 0; q < 24; q++) begin : g_row_byte
     logic in_part;
@@ -946,10 +1042,10 @@ module vdec_ref
       row_addr <= '0;
       row_slot <= '0;
     end else begin
-      if (!fab_ok) begin
+      if (fab_down_beat) begin
         b0_valid <= 1'b0;
         b1_valid <= 1'b0;
-      end else if (b_adv) begin
+      end else if (b_adv_ctl) begin
         b0_valid <= pop;
         b1_valid <= b0_valid;
       end
@@ -1032,23 +1128,48 @@ module vdec_ref
     end
   end
 
+  logic b_adv_next;
+
+  assign b_adv_next = !row_full_next || !wbuf_valid_next[row_win_next];
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_adv <= 1'b1;
     end else begin
-      b_adv <= !row_full_next || !wbuf_valid_next[row_win_next];
+      b_adv <= b_adv_next;
     end
   end
 
-  // count bursts in flight by RLAST
+  // Give the pop and merge controls their own copy, away from the data enables.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_adv_ctl <= 1'b1;
+    end else begin
+      b_adv_ctl <= b_adv_next;
+    end
+  end
+
+  // count bursts in flight by RLAST, a cycle after the pop
+  logic b0_burst_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b0_burst_end <= 1'b0;
+    end else begin
+      b0_burst_end <= pop && rdf_data[130];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
-    end else if (!fab_ok) begin
+    end else if (fab_down_req) begin
       outstanding <= '0;
     end else begin
       outstanding <= outstanding + {4'd0, req_issue && q3_split, req_issue && !q3_split}
-                                 - {5'd0, pop && rdf_data[130]};
+                                 - {5'd0, b0_burst_end};
     end
   end
 
@@ -1069,8 +1190,8 @@ module vdec_ref
     end else if (out_load) begin
       mb_valid <= 1'b1;
       mb       <= {port.mbx, port.mby, port.intra, port.fourmv, port.dir, port.smooth, port.cbp, port.ttype,
-                   port.fourmv ? port.vec[3] : 32'd0, port.vec[2], port.vec[1], port.vec[0],
-                   port.fourmv ? 32'd0 : port.vec[3], port.vec[4], out_ptr, failed[out_ptr]};
+                   port_fourmv ? port.vec[3] : 32'd0, port.vec[2], port.vec[1], port.vec[0],
+                   port_fourmv ? 32'd0 : port.vec[3], port.vec[4], out_ptr, failed[out_ptr]};
     end else if (mb_ready) begin
       mb_valid <= 1'b0;
     end
@@ -1081,7 +1202,7 @@ module vdec_ref
     if (!rst_n) begin
       err_set <= 1'b0;
     end else begin
-      err_set <= (pop && rdf_data[129:128] != 2'd0) || (fab_ok_q && !fab_ok);
+      err_set <= (pop && rdf_data[129:128] != 2'd0) || (!fab_down_slot && !fab_rst_n);
     end
   end
 

@@ -15,7 +15,8 @@ module vdec_ref_seq (
   output logic       win,
   output logic       part,
   output logic       last_part,
-  output logic       last
+  output logic       last,
+  output logic [4:0] vector
 );
 
   logic [3:0] luma_en;
@@ -30,6 +31,10 @@ module vdec_ref_seq (
   logic       plan_fourmv;
   logic [1:0] plan_dir;
   logic [5:0] plan_intra;
+  logic       chroma_next;
+  logic [4:0] row_next;
+  logic [1:0] sub_next;
+  logic       fourmv_next;
 
   // enable one step for each window and part
   always_comb begin
@@ -75,6 +80,39 @@ module vdec_ref_seq (
     end
   endfunction
 
+  // step to the next enabled part
+  always_comb begin
+    chroma_next = chroma;
+    row_next    = row;
+    sub_next    = sub;
+    fourmv_next = plan_fourmv;
+    if (start) begin
+      fourmv_next = fourmv;
+      chroma_next = 1'b0;
+      row_next    = '0;
+      // start in chroma when every luma block is intra
+      if (fourmv && intra[3:0] == 4'hf) begin
+        chroma_next = 1'b1;
+        sub_next    = first_step({~intra[5], ~intra[4], 2'b00});
+      end else if (fourmv) begin
+        sub_next = first_step(~intra[3:0]);
+      end else begin
+        sub_next = first_step({1'b0, dir[1], 1'b0, dir[0]});
+      end
+    end else if (valid && ready && !last) begin
+      if (!row_last) begin
+        sub_next = first_step(later);
+      end else if (!phase_last) begin
+        row_next = row + 1'b1;
+        sub_next = first_step(en);
+      end else begin
+        chroma_next = 1'b1;
+        row_next    = '0;
+        sub_next    = first_step(chroma_en);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid       <= 1'b0;
@@ -84,36 +122,30 @@ module vdec_ref_seq (
       plan_fourmv <= 1'b0;
       plan_dir    <= '0;
       plan_intra  <= '0;
+      vector      <= 5'b00001;
     end else if (flush) begin
       valid <= 1'b0;
-    end else if (start) begin
-      plan_fourmv <= fourmv;
-      plan_dir    <= dir;
-      plan_intra  <= intra;
-      valid       <= 1'b1;
-      chroma      <= 1'b0;
-      row         <= '0;
-      // start in chroma when every luma block is intra
-      if (fourmv && intra[3:0] == 4'hf) begin
-        chroma <= 1'b1;
-        sub    <= first_step({~intra[5], ~intra[4], 2'b00});
-      end else if (fourmv) begin
-        sub <= first_step(~intra[3:0]);
+    end else begin
+      chroma      <= chroma_next;
+      row         <= row_next;
+      sub         <= sub_next;
+      plan_fourmv <= fourmv_next;
+      // Register the vector of the next part one-hot, so that its 32-bit mux has an early select.
+      // Luma takes vector {win, part} in fourmv and vector win in 1MV, chroma takes vector 3
+      // for backward 1MV and vector 4 otherwise.
+      if (chroma_next) begin
+        vector <= (!fourmv_next && sub_next[1]) ? 5'b01000 : 5'b10000;
+      end else if (fourmv_next) begin
+        vector <= 5'(1 << sub_next);
       end else begin
-        sub <= first_step({1'b0, dir[1], 1'b0, dir[0]});
+        vector <= sub_next[1] ? 5'b00010 : 5'b00001;
       end
-    end else if (valid && ready) begin
-      if (last) begin
+      if (start) begin
+        plan_dir   <= dir;
+        plan_intra <= intra;
+        valid      <= 1'b1;
+      end else if (valid && ready && last) begin
         valid <= 1'b0;
-      end else if (!row_last) begin
-        sub <= first_step(later);
-      end else if (!phase_last) begin
-        row <= row + 1'b1;
-        sub <= first_step(en);
-      end else begin
-        chroma <= 1'b1;
-        row    <= '0;
-        sub    <= first_step(chroma_en);
       end
     end
   end
