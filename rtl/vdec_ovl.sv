@@ -128,17 +128,97 @@ module vdec_ovl
     return sum[13:3];
   endfunction
 
-  // clamp v + 128 to a sample
-  function automatic logic [7:0] to_sample(input logic signed [10:0] v);
-    logic signed [11:0] biased;
-    biased = 12'(v) + 12'sd128;
-    if (biased < 0) begin
-      return 8'd0;
-    end else if (biased > 12'sd255) begin
-      return 8'd255;
-    end else begin
-      return biased[7:0];
+  // add with a parallel prefix carry, since the mapper keeps a ripple adder on paths it thinks short
+  function automatic logic [14:0] add_fast(input logic [14:0] a, input logic [14:0] b);
+    logic [14:0] gen;
+    logic [14:0] prop;
+    logic [14:0] group_gen;
+    logic [14:0] group_prop;
+    gen        = a & b;
+    prop       = a ^ b;
+    group_gen  = gen;
+    group_prop = prop;
+    for (int d = 1; d < 15; d = d * 2) begin
+      for (int i = 14; i >= d; i--) begin
+        group_gen[i]  = group_gen[i] | (group_prop[i] & group_gen[i-d]);
+        group_prop[i] = group_prop[i] & group_prop[i-d];
+      end
     end
+    return prop ^ {group_gen[13:0], 1'b0};
+  endfunction
+
+  // start the horizontal pass of a row with tap 0, lacking the row's own sample and biased by 128
+  // The bias folds into the inverted x0 term as a plain bit pattern, {4'd0, x0[10], ~x0[9:0]}.
+  function automatic logic [14:0] horiz_first(
+    input logic               odd,
+    input logic               four,
+    input logic               smooth,
+    input logic signed [10:0] x0
+  );
+    logic [14:0] filtered;
+    logic [14:0] scaled;
+    filtered = add_fast({x0[10], x0, odd ? 3'd4 : 3'd5}, {4'd0, x0[10], ~x0[9:0]});
+    scaled   = {x0[10], x0, 3'd0} + 15'd1024;
+    if (!four) begin
+      return 15'd1024;
+    end else if (!smooth) begin
+      return scaled;
+    end
+    return filtered;
+  endfunction
+
+  // form taps 1 to 3 of the horizontal pass, biased by 128, with the row's sample in x3
+  // The tap arrives one-hot and already masked by the edge's smooth flag (bit k - 1 for tap k).
+  function automatic logic [14:0] horiz_rest(
+    input logic [2:0]         tap,
+    input logic [2:0]         filter,
+    input logic               odd,
+    input logic signed [10:0] x0,
+    input logic signed [10:0] x1,
+    input logic signed [10:0] x2,
+    input logic signed [10:0] x3
+  );
+    logic [14:0] base;
+    logic [14:0] term0;
+    logic [14:0] term1;
+    logic [14:0] term2;
+    logic [14:0] term3;
+    logic [14:0] save0;
+    logic [14:0] carry0;
+    logic [14:0] save1;
+    logic [14:0] carry1;
+    logic [14:0] save2;
+    logic [14:0] carry2;
+    logic [14:0] save3;
+    logic [14:0] carry3;
+    logic [2:0]  round;
+
+    // write 7*xk as 8*xk - xk, a bypassed tap 3 leaves its sample to the output stage
+    round = 3'd0;
+    if (filter[0]) begin
+      round = odd ? 3'd6 : 3'd5;
+    end else if (filter[1]) begin
+      round = odd ? 3'd5 : 3'd6;
+    end else if (filter[2]) begin
+      round = odd ? 3'd5 : 3'd4;
+    end
+    base  = ({15{tap[0]}} & {x1[10], x1, 3'd0}) | ({15{tap[1]}} & {x2[10], x2, 3'd0})
+          | ({15{filter[2]}} & {x3[10], x3, 3'd0}) | 15'(round);
+    term0 = {15{filter != 3'd0}} & (15'(x0) ^ {15{filter[0]}});
+    term1 = ({15{filter[0]}} & ~15'(x1)) | ({15{filter[1]}} & 15'(x1));
+    term2 = ({15{filter[0]}} & 15'(x2)) | ({15{filter[1]}} & ~15'(x2));
+    term3 = ({15{filter[0]}} & 15'(x3)) | ({15{filter[1] || filter[2]}} & ~15'(x3));
+
+    // add the terms and the bias of 1024 in carry-save form
+    save0  = base ^ term0 ^ term1;
+    carry0 = ((base & term0) | (base & term1) | (term0 & term1)) << 1;
+    save1  = term2 ^ term3 ^ 15'd1024;
+    carry1 = ((term2 & term3) | ((term2 | term3) & 15'd1024)) << 1;
+    save2  = save0 ^ carry0 ^ save1;
+    carry2 = ((save0 & carry0) | (save0 & save1) | (carry0 & save1)) << 1;
+    save3  = save2 ^ carry2 ^ carry1;
+    carry3 = ((save2 & carry2) | (save2 & carry1) | (carry2 & carry1)) << 1;
+    return add_fast(save3, carry3);
   endfunction
 
   // reconstruct an inter sample
@@ -146,12 +226,12 @@ module vdec_ovl
     input logic [7:0]        p,
     input logic signed [9:0] r
   );
-    logic signed [10:0] sum;
-    logic        [7:0]  clipped;
-    sum = 11'(signed'({1'b0, p})) + 11'(r);
-    if (sum < 0) begin
+    logic [14:0] sum;
+    logic [7:0]  clipped;
+    sum = add_fast({7'd0, p}, 15'(r));
+    if (sum[10]) begin
       clipped = 8'd0;
-    end else if (sum > 11'sd255) begin
+    end else if (sum[9:8] != 2'd0) begin
       clipped = 8'd255;
     end else begin
       clipped = sum[7:0];
@@ -160,31 +240,92 @@ module vdec_ovl
   endfunction
 
   // count packer cycles of a row and the pairs it leaves
+  // Four window rows of 3 or 4 pairs leave the carry as it was, and of 5 pairs they add one flush.
   function automatic logic [6:0] row_cost(
     input logic [2:0] carry,
     input logic [2:0] width,
     input logic [2:0] rows,
     input logic       group_end
   );
-    logic [3:0] count;
-    logic [3:0] cycles;
-    count  = 4'(carry);
-    cycles = 4'(rows);
-    for (int i = 0; i < 4; i++) begin
-      if (i < int'(rows)) begin
-        count = count + 4'(width);
-        if (count >= 4'd4) begin
-          count = count - 4'd4;
-        end else if (group_end) begin
-          count = 4'd0;
-        end
-        if (count == 4'd4 || (group_end && count != 4'd0)) begin
-          cycles = cycles + 4'd1;
-          count  = 4'd0;
-        end
-      end
+    logic [3:0] total;
+    logic [3:0] left;
+    if (rows == 3'd4) begin
+      return {width == 3'd5 ? 4'd5 : 4'd4, carry};
     end
-    return {cycles, count[2:0]};
+    total = 4'(carry) + 4'(width);
+    if (group_end) begin
+      return {total > 4'd4 ? 4'd2 : 4'd1, 3'd0};
+    end
+    left = total >= 4'd4 ? total - 4'd4 : total;
+    if (left == 4'd4) begin
+      return {4'd2, 3'd0};
+    end
+    return {4'd1, left[2:0]};
+  endfunction
+
+  // tell a row's packer work: four window rows, one window row, and the group end
+  // Row 0 of block 0 starts a macroblock whose flags are not known yet, so it counts as one row.
+  function automatic logic [2:0] row_kind(
+    input logic [2:0] blk,
+    input logic [2:0] row,
+    input logic       start,
+    input logic       first_row,
+    input logic       last_row
+  );
+    logic top;
+    logic luma_top;
+    logic four;
+    logic one;
+    logic group_end;
+    top       = blk[2] || !blk[1];
+    luma_top  = !blk[2] && !blk[1];
+    four      = row == 3'd1 && !(top && first_row);
+    group_end = blk == 3'd5 && (last_row ? row == 3'd7 : row == 3'd5);
+    case (row)
+      3'd0,
+      3'd1:    one = start || (top && first_row);
+      3'd6,
+      3'd7:    one = !luma_top && last_row;
+      default: one = 1'b1;
+    endcase
+    return {four, one, group_end};
+  endfunction
+
+  // count the sample pairs of a row's window rows
+  function automatic logic [2:0] row_pairs(
+    input logic [2:0] blk,
+    input logic       start,
+    input logic       first_col,
+    input logic       last_col
+  );
+    logic narrow;
+    logic wide;
+    narrow = !start && first_col && !(!blk[2] && blk[0]);
+    wide   = !start && last_col && !(!blk[2] && !blk[0]);
+    return 3'd4 + (wide ? 3'd1 : 3'd0) - (narrow ? 3'd1 : 3'd0);
+  endfunction
+
+  // count the packer cycles of a row after a carry
+  function automatic logic [3:0] kind_cost(
+    input logic [2:0] carry,
+    input logic [2:0] kind,
+    input logic [2:0] pairs
+  );
+    logic [6:0] cost;
+    cost = row_cost(carry, pairs, kind[2] ? 3'd4 : 3'd1, !kind[2] && kind[0]);
+    return cost[6:3];
+  endfunction
+
+  // plan a row in the packer: cycles and the pairs left over, one cycle for a row that sends nothing
+  function automatic logic [6:0] row_plan(
+    input logic [2:0] carry,
+    input logic [2:0] kind,
+    input logic [2:0] pairs
+  );
+    if (kind[2:1] == 2'b00) begin
+      return {4'd1, carry};
+    end
+    return row_cost(carry, pairs, kind[2] ? 3'd4 : 3'd1, !kind[2] && kind[0]);
   endfunction
 
   // buffer prediction rows
@@ -205,33 +346,23 @@ module vdec_ovl
     .out_data  (pred_head)
   );
 
-  // decode the incoming row
+  // follow the row order
 
+  logic [2:0] in_blk;
+  logic [2:0] in_row;
+  logic [2:0] ready_blk;
+  logic [2:0] ready_row;
+  logic       in_mb_start;
+  logic       mb_first_col;
+  logic       mb_last_col;
+  logic       mb_first_row;
+  logic       mb_last_row;
   logic       in_first_col;
   logic       in_last_col;
   logic       in_first_row;
   logic       in_last_row;
-  logic       in_region_a;
-  logic       in_region_b;
-  logic       in_region_c;
-  logic       in_top;
-  logic       in_luma_top;
-  logic       in_top_edge;
-  logic       in_loaded;
-  logic [5:0] smooth;
-  logic [5:0] left_smooth;
   logic [6:0] last_mbx;
   logic [6:0] last_mby;
-  logic       loaded_a;
-  logic       loaded_b;
-  logic       loaded_c;
-  logic [1:0] flags_a;
-  logic [1:0] flags_b;
-  logic [1:0] flags_c;
-  logic       row_valid;
-  logic       row_free;
-  row_tag_t   in_tag;
-  logic       in_on_time;
 
   // find the last column and row
   always_ff @(posedge clk or negedge rst_n) begin
@@ -244,26 +375,87 @@ module vdec_ovl
     end
   end
 
-  assign smooth       = res_info.smooth;
   assign in_first_col = res_info.mbx == 7'd0;
   assign in_last_col  = res_info.mbx == last_mbx;
   assign in_first_row = res_info.mby == 7'd0;
   assign in_last_row  = res_info.mby == last_mby;
-  assign in_region_c  = res_blk[2];
-  assign in_region_b  = !res_blk[2] && res_blk[0];
-  assign in_region_a  = !res_blk[2] && !res_blk[0];
-  assign in_top       = res_blk[2] || !res_blk[1];
-  assign in_luma_top  = !res_blk[2] && !res_blk[1];
-  assign in_top_edge  = in_top && !in_first_row && res_row == 3'd1;
+  assign in_mb_start  = in_blk == 3'd0 && in_row == 3'd0;
+
+  // Count blocks and rows here rather than decode res_blk and res_row, so that the ready
+  // and every select of the input stage start from this unit's own flops.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_blk       <= 3'd0;
+      in_row       <= 3'd0;
+      mb_first_col <= 1'b0;
+      mb_last_col  <= 1'b0;
+      mb_first_row <= 1'b0;
+      mb_last_row  <= 1'b0;
+    end else if (in_xfer) begin
+      in_row <= in_row + 3'd1;
+      if (in_row == 3'd7) begin
+        in_blk <= in_blk == 3'd5 ? 3'd0 : in_blk + 3'd1;
+      end
+      mb_first_col <= in_first_col;
+      mb_last_col  <= in_last_col;
+      mb_first_row <= in_first_row;
+      mb_last_row  <= in_last_row;
+    end
+  end
+
+  // keep a copy of the counters for res_ready alone, away from the input selects
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_blk <= 3'd0;
+      ready_row <= 3'd0;
+    end else if (in_xfer) begin
+      ready_row <= ready_row + 3'd1;
+      if (ready_row == 3'd7) begin
+        ready_blk <= ready_blk == 3'd5 ? 3'd0 : ready_blk + 3'd1;
+      end
+    end
+  end
+
+  // decode the incoming row
+
+  logic       in_region_a;
+  logic       in_region_b;
+  logic       in_region_c;
+  logic       in_top;
+  logic       in_luma_top;
+  logic       in_top_edge;
+  logic       in_loaded;
+  logic [5:0] smooth;
+  logic [5:0] left_smooth;
+  logic       loaded_a;
+  logic       loaded_b;
+  logic       loaded_c;
+  logic [1:0] flags_a;
+  logic [1:0] flags_b;
+  logic [1:0] flags_c;
+  logic       row_valid;
+  logic       row_free;
+  row_tag_t   in_tag;
+  logic       in_on_time;
+
+  assign smooth      = res_info.smooth;
+  assign in_region_c = in_blk[2];
+  assign in_region_b = !in_blk[2] && in_blk[0];
+  assign in_region_a = !in_blk[2] && !in_blk[0];
+  assign in_top      = in_blk[2] || !in_blk[1];
+  assign in_luma_top = !in_blk[2] && !in_blk[1];
+  assign in_top_edge = (ready_blk[2] || !ready_blk[1]) && !mb_first_row && ready_row == 3'd1;
 
   // hold row 1 of a top block until the rows above are copied
   always_comb begin
-    if (in_region_a) begin
-      in_loaded = loaded_a;
-    end else if (in_region_b) begin
+    if (ready_blk[2]) begin
+      in_loaded = loaded_c;
+    end else if (ready_blk[0]) begin
       in_loaded = loaded_b;
     end else begin
-      in_loaded = loaded_c;
+      in_loaded = loaded_a;
     end
   end
 
@@ -273,8 +465,8 @@ module vdec_ovl
   // decide what the row does downstream
   always_comb begin
     in_tag           = '0;
-    in_tag.blk       = res_blk;
-    in_tag.row       = res_row;
+    in_tag.blk       = in_blk;
+    in_tag.row       = in_row;
     in_tag.mbx       = res_info.mbx;
     in_tag.first_row = in_first_row;
     in_tag.last_row  = in_last_row;
@@ -285,11 +477,11 @@ module vdec_ovl
 
     // enable the vertical edge between lanes 1 and 2
     if (in_region_b) begin
-      in_tag.v_en = smooth[res_blk - 3'd1] && smooth[res_blk];
+      in_tag.v_en = smooth[in_blk - 3'd1] && smooth[in_blk];
     end else if (in_region_a) begin
-      in_tag.v_en = !in_first_col && left_smooth[res_blk + 3'd1] && smooth[res_blk];
+      in_tag.v_en = !in_first_col && left_smooth[in_blk + 3'd1] && smooth[in_blk];
     end else begin
-      in_tag.v_en = !in_first_col && left_smooth[res_blk] && smooth[res_blk];
+      in_tag.v_en = !in_first_col && left_smooth[in_blk] && smooth[in_blk];
     end
 
     // enable horizontal edges for lanes 0-1 and 2-9
@@ -304,11 +496,11 @@ module vdec_ovl
     end else if (in_region_b) begin
       in_tag.h_en = {flags_b[1] && smooth[1], flags_b[0] && smooth[0]};
     end else begin
-      in_tag.h_en = {flags_c[1] && smooth[res_blk], flags_c[0] && left_smooth[res_blk]};
+      in_tag.h_en = {flags_c[1] && smooth[in_blk], flags_c[0] && left_smooth[in_blk]};
     end
 
     // pick block flags for the row SRAMs
-    case (res_blk)
+    case (in_blk)
       3'd2:    in_tag.store_flags = {smooth[2], left_smooth[3]};
       3'd3:    in_tag.store_flags = {smooth[3], smooth[2]};
       3'd4:    in_tag.store_flags = {smooth[4], left_smooth[4]};
@@ -316,7 +508,7 @@ module vdec_ovl
     endcase
 
     // select outputs and stores by row
-    case (res_row)
+    case (in_row)
       3'd0: begin
         in_tag.send_one    = in_top && in_first_row;
         in_tag.below_store = !(in_top && in_first_row);
@@ -329,21 +521,21 @@ module vdec_ovl
       3'd7: begin
         in_tag.send_one   = !in_luma_top && in_last_row;
         in_tag.edge_store = in_luma_top;
-        in_tag.hold_store = !in_luma_top && !in_last_row && res_row == 3'd6;
-        in_tag.sram_write = !in_luma_top && !in_last_row && res_row == 3'd7;
+        in_tag.hold_store = !in_luma_top && !in_last_row && in_row == 3'd6;
+        in_tag.sram_write = !in_luma_top && !in_last_row && in_row == 3'd7;
       end
       default: begin
         in_tag.send_one = 1'b1;
       end
     endcase
-    in_tag.group_end = res_blk == 3'd5 && (in_last_row ? res_row == 3'd7 : res_row == 3'd5);
+    in_tag.group_end = in_blk == 3'd5 && (in_last_row ? in_row == 3'd7 : in_row == 3'd5);
   end
 
   // keep the left macroblock's flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       left_smooth <= '0;
-    end else if (in_xfer && res_blk == 3'd5 && res_row == 3'd7) begin
+    end else if (in_xfer && in_blk == 3'd5 && in_row == 3'd7) begin
       left_smooth <= smooth;
     end
   end
@@ -354,7 +546,7 @@ module vdec_ovl
   logic              in_intra;
 
   assign intra    = res_info.intra;
-  assign in_intra = intra[res_blk];
+  assign in_intra = intra[in_blk];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -369,19 +561,39 @@ module vdec_ovl
   // keep right columns of the left macroblock and columns 6-7 of the left block
 
   logic [4:0]  right_index;
+  logic [4:0]  store_index;
+  logic        store_region_a;
+  logic        col_store;
   wire [31:0][19:0] right_cols;
   wire [7:0][19:0]  left_cols;
   logic [19:0] left_pair;
+  logic [19:0] store_pair;
+  row_tag_t    row_tag;
+  logic signed [9:0] row_lane [10];
 
-  assign right_index = res_blk[2] ? {1'b1, res_blk[0], res_row} : {1'b0, res_blk[1], res_row};
-  assign left_pair   = in_region_b ? left_cols[res_row] : right_cols[right_index];
+  assign right_index = in_blk[2] ? {1'b1, in_blk[0], in_row} : {1'b0, in_blk[1], in_row};
+  assign left_pair   = in_region_b ? left_cols[in_row] : right_cols[right_index];
+
+  // Store columns 6 and 7 from the window row register a cycle after acceptance, to keep the
+  // reconstruction adders off the 40 column entries. No row reads the entry written by the row before it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_store <= 1'b0;
+    end else begin
+      col_store <= in_xfer;
+    end
+  end
+
+  assign store_index    = row_tag.blk[2] ? {1'b1, row_tag.blk[0], row_tag.row} : {1'b0, row_tag.blk[1], row_tag.row};
+  assign store_region_a = !row_tag.blk[2] && !row_tag.blk[0];
+  assign store_pair     = {row_lane[9], row_lane[8]};
 
   for (genvar n = 0; n < 32; n++) begin : g_right_cols
     logic gclk;
 
     vdec_cg u_cg (
       .clk     (clk),
-      .enable  (in_xfer && !in_region_a && right_index == 5'(n)),
+      .enable  (col_store && !store_region_a && store_index == 5'(n)),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
@@ -389,7 +601,7 @@ module vdec_ovl
     logic [19:0] pair;
 
     always_ff @(posedge gclk) begin
-      pair <= {recon[7], recon[6]};
+      pair <= store_pair;
     end
 
     assign right_cols[n] = pair;
@@ -400,7 +612,7 @@ module vdec_ovl
 
     vdec_cg u_cg (
       .clk     (clk),
-      .enable  (in_xfer && in_region_a && res_row == 3'(n)),
+      .enable  (col_store && store_region_a && row_tag.row == 3'(n)),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
@@ -408,7 +620,7 @@ module vdec_ovl
     logic [19:0] pair;
 
     always_ff @(posedge gclk) begin
-      pair <= {recon[7], recon[6]};
+      pair <= store_pair;
     end
 
     assign left_cols[n] = pair;
@@ -416,8 +628,6 @@ module vdec_ovl
 
   // load the window row
 
-  logic signed [9:0] row_lane [10];
-  row_tag_t          row_tag;
   logic              row_gclk;
   logic              row_to_vert;
   logic              vert_free;
@@ -428,6 +638,16 @@ module vdec_ovl
     .scan_en (scan_en),
     .gclk    (row_gclk)
   );
+
+  // copy the region per lane for the first tap's edge row select
+  logic [9:0] row_region_b;
+
+  for (genvar j = 0; j < 10; j++) begin : g_row_region
+    (* keep *)
+    always_ff @(posedge row_gclk) begin
+      row_region_b[j] <= in_region_b;
+    end
+  end
 
   always_ff @(posedge row_gclk) begin
     row_lane[0] <= left_pair[9:0];
@@ -512,7 +732,7 @@ module vdec_ovl
 
   vdec_cg u_below_cg (
     .clk     (clk),
-    .enable  (vert_consume && vert_tag.below_store),
+    .enable  (vert_valid && vert_tag.below_store),
     .scan_en (scan_en),
     .gclk    (below_gclk)
   );
@@ -531,8 +751,8 @@ module vdec_ovl
   logic copy_extra_y;
   logic copy_extra_c;
 
-  assign store_a        = vert_consume && vert_tag.edge_store && vert_tag.blk == 3'd0;
-  assign store_b        = vert_consume && vert_tag.edge_store && vert_tag.blk == 3'd1;
+  assign store_a        = vert_valid && vert_tag.edge_store && vert_tag.blk == 3'd0;
+  assign store_b        = vert_valid && vert_tag.edge_store && vert_tag.blk == 3'd1;
   assign copy_quarter_a = copy_valid && (copy_kind == READ_A || copy_kind == READ_C);
   assign copy_quarter_b = copy_valid && copy_kind == READ_B;
   assign copy_extra_y   = copy_valid && copy_kind == READ_EXTRA_Y;
@@ -612,59 +832,132 @@ module vdec_ovl
 
   // run the horizontal edge pass
 
-  logic [7:0]        horiz_byte [10];
-  logic signed [10:0] horiz_value [10];
-  logic              pack_accept;
-  logic              pack_ready;
-  logic              pack_step;
-  logic              none_step;
-
-  // register the pass controls as each row enters the vertical-pass register
+  logic [7:0] horiz_byte [10];
+  logic       pack_accept;
+  logic       pack_ready;
+  logic       pack_step;
+  logic       none_step;
+  logic       sending;
   logic [1:0] horiz_tap;
-  logic [1:0] horiz_smooth;
-  logic       horiz_region_b;
+  logic       horiz_load;
+  logic       horiz_gclk;
 
+  assign sending = vert_tag.send_one || vert_tag.send_four;
+
+  // step through the window rows of an edge, and rest at 3 between rows
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      horiz_tap      <= 2'd3;
-      horiz_smooth   <= 2'b00;
-      horiz_region_b <= 1'b0;
+      horiz_tap <= 2'd3;
     end else if (row_to_vert) begin
-      horiz_tap      <= row_tag.send_four ? 2'd0 : 2'd3;
-      horiz_smooth   <= row_tag.send_four ? row_tag.h_en : 2'b00;
-      horiz_region_b <= row_tag.region_b;
-    end else if (pack_accept && vert_tag.send_four) begin
+      horiz_tap <= row_tag.send_four ? 2'd0 : 2'd3;
+    end else if (pack_accept && horiz_tap != 2'd3) begin
       horiz_tap <= horiz_tap + 2'd1;
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < 10; j++) begin
-      logic signed [10:0] x0;
-      logic signed [10:0] x1;
-      x0 = horiz_region_b ? edge_rows[0][8+j] : edge_rows[0][j];
-      x1 = horiz_region_b ? edge_rows[1][8+j] : edge_rows[1][j];
-      if (horiz_smooth[j < 2 ? 0 : 1]) begin
-        horiz_value[j] = edge_tap(horiz_tap, j[0], x0, x1, below_lane[j], vert_lane[j]);
+  // Form each window row's sum one cycle ahead, so that only an add and the clamp are left in
+  // front of the packer. Tap 0 lacks the new row's own sample, which is still in the vertical pass.
+  assign horiz_load = row_to_vert || (pack_accept && horiz_tap != 2'd3);
+
+  vdec_cg u_horiz_cg (
+    .clk     (clk),
+    .enable  (horiz_load),
+    .scan_en (scan_en),
+    .gclk    (horiz_gclk)
+  );
+
+  for (genvar j = 0; j < 10; j++) begin : g_horiz
+    localparam int GROUP = j < 2 ? 0 : 1;
+
+    logic               fresh;
+    logic        [2:0]  tap;
+    logic        [2:0]  filter;
+    logic               region_b;
+    logic               add_one;
+    logic               add_eight;
+    logic        [14:0] partial;
+    logic signed [10:0] first_x0;
+    logic signed [10:0] x0;
+    logic signed [10:0] x1;
+    logic        [14:0] addend;
+    logic        [14:0] sum;
+
+    assign first_x0 = row_region_b[j] ? edge_rows[0][8+j] : edge_rows[0][j];
+    assign x0       = region_b ? edge_rows[0][8+j] : edge_rows[0][j];
+    assign x1       = region_b ? edge_rows[1][8+j] : edge_rows[1][j];
+
+    // Give every lane its own copy of the pass controls, kept apart in synthesis, to avoid one
+    // select net that reaches all ten lanes. The tap whose sum is formed next is one-hot, and
+    // fresh marks that the next sum is tap 0 of a new row.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh <= 1'b1;
+        tap   <= 3'd0;
+      end else if (!horiz_load) begin
+        fresh <= fresh;
+        tap   <= tap;
+      end else if (fresh) begin
+        fresh <= !row_tag.send_four;
+        tap   <= {2'd0, row_tag.send_four};
       end else begin
-        case (horiz_tap)
-          2'd0:    horiz_value[j] = x0;
-          2'd1:    horiz_value[j] = x1;
-          2'd2:    horiz_value[j] = below_lane[j];
-          default: horiz_value[j] = vert_lane[j];
-        endcase
+        fresh <= tap[2];
+        tap   <= {tap[1:0], 1'b0};
       end
-      horiz_byte[j] = to_sample(horiz_value[j]);
+    end
+
+    (* keep *)
+    always_ff @(posedge horiz_gclk) begin
+      if (fresh) begin
+        filter    <= row_tag.h_en[GROUP] ? 3'b001 : 3'b000;
+        region_b  <= row_region_b[j];
+        add_one   <= row_tag.send_four && row_tag.h_en[GROUP];
+        add_eight <= !row_tag.send_four;
+      end else begin
+        filter    <= {filter[1:0], 1'b0};
+        add_one   <= 1'b0;
+        add_eight <= tap[2] && filter == 3'b000;
+      end
+    end
+
+    always_ff @(posedge horiz_gclk) begin
+      if (fresh) begin
+        partial <= horiz_first(j[0], row_tag.send_four, row_tag.h_en[GROUP], first_x0);
+      end else begin
+        partial <= horiz_rest(tap, filter, j[0], x0, x1, below_lane[j], vert_lane[j]);
+      end
+    end
+
+    // add the row's own sample and clamp
+    always_comb begin
+      if (add_one) begin
+        addend = 15'(vert_lane[j]);
+      end else if (add_eight) begin
+        addend = {vert_lane[j][10], vert_lane[j], 3'd0};
+      end else begin
+        addend = 15'd0;
+      end
+      sum = add_fast(partial, addend);
+      if (sum[14]) begin
+        horiz_byte[j] = 8'd0;
+      end else if (sum[13:11] != 3'd0) begin
+        horiz_byte[j] = 8'd255;
+      end else begin
+        horiz_byte[j] = sum[10:3];
+      end
     end
   end
 
-  assign pack_accept  = vert_valid && (vert_tag.send_one || vert_tag.send_four) && pack_ready;
-  assign none_step    = vert_valid && !vert_tag.send_one && !vert_tag.send_four;
-  assign vert_consume = vert_valid && (vert_tag.send_one || vert_tag.send_four ? pack_accept && horiz_tap == 2'd3 : 1'b1);
+  assign pack_accept  = vert_valid && sending && pack_ready;
+  assign none_step    = vert_valid && !sending;
+  assign vert_consume = vert_valid && (sending ? pack_accept && horiz_tap == 2'd3 : 1'b1);
 
   // pack east words in sample pairs, since every window row has an even width
 
   logic [2:0]  pack_count;
+  logic [2:0]  pack_count_next;
+  logic [2:0]  word_count;
+  logic [2:0]  carry_count;
   logic        pack_end;
   logic [15:0] pack_carry [4];
   logic        pack_flush;
@@ -679,10 +972,11 @@ module vdec_ovl
   logic        out1_valid;
   logic [63:0] out1_data;
   logic        out1_last;
+  logic        east_full;
 
   assign pack_flush = pack_count == 3'd4 || pack_end;
-  assign pack_step  = pack_accept || (pack_flush && !out1_valid);
-  assign pack_ready = !pack_flush && !out1_valid;
+  assign pack_step  = pack_accept || (pack_flush && !east_full);
+  assign pack_ready = !pack_flush && !east_full;
   assign pack_start = vert_tag.narrow;
   assign pack_width = 3'd4 + (vert_tag.wide ? 3'd1 : 3'd0) - (vert_tag.narrow ? 3'd1 : 3'd0);
   assign pack_total = 4'(pack_count) + 4'(pack_width);
@@ -693,14 +987,16 @@ module vdec_ovl
     end
   end
 
-  // merge carried pairs, the row and zero fill
+  // merge carried pairs, the row and zero fill, the output word and the carry on own count copies
   always_comb begin
     for (int i = 0; i < 8; i++) begin
+      int count;
       int source;
-      source = i - int'(pack_count) + int'(pack_start);
-      if (i < 4 && i < int'(pack_count)) begin
+      count  = i < 4 ? int'(word_count) : int'(carry_count);
+      source = i - count + int'(pack_start);
+      if (i < 4 && i < count) begin
         pack_merged[i] = pack_carry[i];
-      end else if (i >= int'(pack_count) && i - int'(pack_count) < int'(pack_width) && source < 5) begin
+      end else if (i >= count && i - count < int'(pack_width) && source < 5) begin
         pack_merged[i] = horiz_pair[source];
       end else begin
         pack_merged[i] = 16'd0;
@@ -713,9 +1009,9 @@ module vdec_ovl
     push_data = '0;
     push_last = 1'b0;
     if (pack_flush) begin
-      push = !out1_valid;
+      push = !east_full;
       for (int i = 0; i < 4; i++) begin
-        push_data[16*i +: 16] = i < int'(pack_count) ? pack_carry[i] : 16'd0;
+        push_data[16*i +: 16] = i < int'(word_count) ? pack_carry[i] : 16'd0;
       end
       push_last = pack_end;
     end else if (pack_accept) begin
@@ -727,24 +1023,56 @@ module vdec_ovl
     end
   end
 
+  always_comb begin
+    pack_count_next = pack_count;
+    if (pack_flush) begin
+      if (!east_full) begin
+        pack_count_next = 3'd0;
+      end
+    end else if (pack_accept) begin
+      if (pack_total >= 4'd4) begin
+        pack_count_next = 3'(pack_total - 4'd4);
+      end else if (vert_tag.group_end) begin
+        pack_count_next = 3'd0;
+      end else begin
+        pack_count_next = 3'(pack_total);
+      end
+    end
+  end
+
+  // keep three copies of the pair count, for control, the output word and the carry
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_count <= 3'd0;
       pack_end   <= 1'b0;
-    end else if (pack_flush) begin
-      if (!out1_valid) begin
-        pack_count <= 3'd0;
-        pack_end   <= 1'b0;
+    end else begin
+      pack_count <= pack_count_next;
+      if (pack_flush) begin
+        if (!east_full) begin
+          pack_end <= 1'b0;
+        end
+      end else if (pack_accept) begin
+        pack_end <= vert_tag.group_end && pack_total > 4'd4;
       end
-    end else if (pack_accept) begin
-      if (pack_total >= 4'd4) begin
-        pack_count <= 3'(pack_total - 4'd4);
-      end else if (vert_tag.group_end) begin
-        pack_count <= 3'd0;
-      end else begin
-        pack_count <= 3'(pack_total);
-      end
-      pack_end <= vert_tag.group_end && pack_total > 4'd4;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= 3'd0;
+    end else begin
+      word_count <= pack_count_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_count <= 3'd0;
+    end else begin
+      carry_count <= pack_count_next;
     end
   end
 
@@ -759,6 +1087,7 @@ module vdec_ovl
   // register east words with one skid entry
 
   logic out0_advance;
+  logic out1_gclk;
 
   assign out0_advance = !pix_valid || pix_ready;
 
@@ -787,68 +1116,75 @@ module vdec_ovl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out0_advance && push) begin
-      out1_data <= push_data;
-      out1_last <= push_last;
+  // gate the skid word's clock, so that pix_ready reaches one gate there instead of 65 selects
+  vdec_cg u_out1_cg (
+    .clk     (clk),
+    .enable  (!out0_advance && push),
+    .scan_en (scan_en),
+    .gclk    (out1_gclk)
+  );
+
+  always_ff @(posedge out1_gclk) begin
+    out1_data <= push_data;
+    out1_last <= push_last;
+  end
+
+  // copy the skid valid for the packer, away from the 64 east data selects
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_full <= 1'b0;
+    end else begin
+      east_full <= out0_advance ? 1'b0 : out1_valid || push;
     end
   end
+
 
   // Accept a row only if its last word can leave within 7 cycles with the east side ready from now on.
   // After an east stall the queued words would otherwise push a new row past the bound.
-  logic [3:0] ahead;
-  logic [3:0] ahead_now;
-  logic [2:0] plan_carry;
-  logic [1:0] steps_now;
-  logic [1:0] in_shape;
-  logic [3:0] cost_one [3];
-  logic [3:0] cost_last [3];
-  logic [3:0] cost_four [3];
-  logic [2:0] carry_one [3];
-  logic [2:0] carry_last [3];
-  logic [2:0] carry_four [3];
-  logic [2:0] fits_one;
-  logic [2:0] fits_last;
-  logic [2:0] fits_four;
-  logic [3:0] in_cycles;
-  logic [2:0] in_carry;
+  logic [3:0]        ahead;
+  logic [2:0]        plan_carry;
+  logic              step_one;
+  logic              step_two;
+  logic [1:0]        steps_now;
+  logic [2:0]        start_carry;
+  logic [2:0]        next_kind;
+  logic [2:0]        next_pairs;
+  logic [3:0]        next_cycles;
+  logic [2:0]        next_carry;
+  logic [3:0]        in_cycles;
+  logic [2:0]        in_carry;
+  logic [2:0]        succ_blk;
+  logic [2:0]        succ_row;
+  logic              succ_start;
+  logic [2:0]        succ_kind;
+  logic [2:0]        succ_pairs;
+  logic signed [5:0] excess_base;
+  logic signed [5:0] excess_hold;
+  logic signed [5:0] excess_take;
+  logic signed [5:0] excess_next;
+  logic              excess_none;
+  logic              excess_one;
+  logic              excess_two;
 
-  assign steps_now = 2'(pack_step) + 2'(none_step);
-  assign ahead_now = ahead - 4'(steps_now) + 4'(out1_valid);
+  assign step_one  = pack_step || none_step;
+  assign step_two  = pack_step && none_step;
+  assign steps_now = {step_two, step_one && !step_two};
 
-  // cost each row shape, widths 3 to 5 pairs
-  always_comb begin
-    for (int w = 0; w < 3; w++) begin
-      {cost_one[w], carry_one[w]}   = row_cost(plan_carry, 3'(w + 3), 3'd1, 1'b0);
-      {cost_last[w], carry_last[w]} = row_cost(plan_carry, 3'(w + 3), 3'd1, 1'b1);
-      {cost_four[w], carry_four[w]} = row_cost(plan_carry, 3'(w + 3), 3'd4, 1'b0);
-      fits_one[w]  = 5'(ahead_now) + 5'(cost_one[w]) <= 5'd6;
-      fits_last[w] = 5'(ahead_now) + 5'(cost_last[w]) <= 5'd6;
-      fits_four[w] = 5'(ahead_now) + 5'(cost_four[w]) <= 5'd6;
-    end
-  end
+  // judge the next row and the one after it by place and macroblock flags
+  assign next_kind  = row_kind(ready_blk, ready_row, ready_blk == 3'd0 && ready_row == 3'd0, mb_first_row, mb_last_row);
+  assign next_pairs = row_pairs(in_blk, in_mb_start, mb_first_col, mb_last_col);
+  assign succ_row   = in_row + 3'd1;
+  assign succ_blk   = in_row != 3'd7 ? in_blk : (in_blk == 3'd5 ? 3'd0 : in_blk + 3'd1);
+  assign succ_start = in_blk == 3'd5 && in_row == 3'd7;
+  assign succ_kind  = row_kind(succ_blk, succ_row, succ_start, mb_first_row, mb_last_row);
+  assign succ_pairs = row_pairs(succ_blk, succ_start, mb_first_col, mb_last_col);
 
-  assign in_shape = in_tag.wide && !in_tag.narrow ? 2'd2 : (in_tag.narrow && !in_tag.wide ? 2'd0 : 2'd1);
-
-  always_comb begin
-    if (in_tag.send_four) begin
-      in_on_time = fits_four[in_shape];
-      in_cycles  = cost_four[in_shape];
-      in_carry   = carry_four[in_shape];
-    end else if (in_tag.send_one && in_tag.group_end) begin
-      in_on_time = fits_last[in_shape];
-      in_cycles  = cost_last[in_shape];
-      in_carry   = carry_last[in_shape];
-    end else if (in_tag.send_one) begin
-      in_on_time = fits_one[in_shape];
-      in_cycles  = cost_one[in_shape];
-      in_carry   = carry_one[in_shape];
-    end else begin
-      in_on_time = 1'b1;
-      in_cycles  = 4'd1;
-      in_carry   = plan_carry;
-    end
-  end
+  // book the accepted row, whose flags are those of its macroblock except at row 0 of block 0
+  assign {next_cycles, next_carry} = row_plan(plan_carry, next_kind, next_pairs);
+  assign start_carry = 3'(row_cost(plan_carry, in_first_col ? 3'd3 : 3'd4, 3'd1, 1'b0));
+  assign in_cycles   = in_mb_start ? 4'd1 : next_cycles;
+  assign in_carry    = !in_mb_start ? next_carry : (in_first_row ? start_carry : plan_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -862,100 +1198,155 @@ module vdec_ovl
     end
   end
 
-  // write bottom rows to the row SRAMs
-
-  logic signed [10:0] hold_lane [10];
-  logic [1:0]         hold_gclk;
-  logic               write_quarter;
-  logic [191:0]       write_word;
-  logic [1:0]         write_index;
-  logic               extra_pending;
-  logic [1:0]         extra_sram;
-  logic [8:0]         extra_addr;
-  logic [63:0]        extra_word;
-
-  assign write_quarter = vert_consume && vert_tag.sram_write;
-  assign write_index = 2'(vert_tag.blk - 3'd2);
-
-  vdec_cg u_hold_cg0 (
-    .clk     (clk),
-    .enable  (vert_consume && (vert_tag.hold_store || vert_tag.sram_write)),
-    .scan_en (scan_en),
-    .gclk    (hold_gclk[0])
-  );
-
-  vdec_cg u_hold_cg1 (
-    .clk     (clk),
-    .enable  (vert_consume && vert_tag.hold_store),
-    .scan_en (scan_en),
-    .gclk    (hold_gclk[1])
-  );
-
-  logic signed [10:0] hold_low [2];
-  logic signed [10:0] hold_high [8];
-
-  // Reuse lanes 0-1 for the extra columns of row 7, because the fifth word goes out a cycle after the quarter.
-  always_ff @(posedge hold_gclk[0]) begin
-    for (int j = 0; j < 2; j++) begin
-      hold_low[j] <= vert_tag.sram_write ? vert_lane[8+j] : vert_lane[j];
-    end
-  end
-
-  always_ff @(posedge hold_gclk[1]) begin
-    for (int j = 0; j < 8; j++) begin
-      hold_high[j] <= vert_lane[j+2];
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < 10; j++) begin
-      hold_lane[j] = j < 2 ? hold_low[j] : hold_high[j-2];
-    end
-  end
-
-  always_comb begin
-    write_word = '0;
-    for (int j = 0; j < 8; j++) begin
-      write_word[11*j +: 11]     = hold_lane[j];
-      write_word[11*(8+j) +: 11] = vert_lane[j];
-    end
-    write_word[177:176] = vert_tag.store_flags;
-  end
+  // Keep the test one cycle ahead as the owed packer cycles and the next row's cost, less the
+  // 6 allowed. The row is on time when this cycle's packer steps cover that excess, which keeps
+  // res_ready a few gates from this unit's flops. Row 1 of block 0 waits a cycle after row 0,
+  // because the new macroblock's flags reach the test only then.
+  assign excess_base = 6'(ahead) - 6'(steps_now) + 6'(!out0_advance && (east_full || push)) - 6'sd6;
+  assign excess_hold = excess_base + 6'(kind_cost(plan_carry, next_kind, next_pairs));
+  assign excess_take = excess_base + 6'(next_cycles) + 6'(kind_cost(next_carry, succ_kind, succ_pairs));
+  assign excess_next = !in_xfer ? excess_hold : (in_mb_start ? 6'sd3 : excess_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      extra_pending <= 1'b0;
-      extra_sram    <= 2'd0;
-      extra_addr    <= '0;
+      excess_none <= 1'b1;
+      excess_one  <= 1'b0;
+      excess_two  <= 1'b0;
     end else begin
-      extra_pending <= write_quarter && vert_tag.last_col && vert_tag.blk != 3'd2;
-      extra_sram    <= 2'(vert_tag.blk - 3'd3);
-      extra_addr    <= {vert_tag.mbx, 2'b00} + 9'd4;
+      excess_none <= excess_next <= 6'sd0;
+      excess_one  <= excess_next == 6'sd1;
+      excess_two  <= excess_next == 6'sd2;
     end
   end
 
+  assign in_on_time = next_kind[2:1] == 2'b00 || excess_none || (excess_one && step_one) || (excess_two && step_two);
+
+  // write bottom rows to the row SRAMs
+
+  logic               hold_event;
+  logic               write_quarter;
+  logic               extra_pending;
+  logic [1:0]         write_index;
+  logic [1:0][10:0]   extra_upper;
+  logic [1:0][10:0]   extra_lower;
+  logic [43:0]        extra_word;
+  logic [87:0]        low_next;
+  logic [89:0]        high_next;
+  logic [87:0]        write_low;
+  logic [89:0]        write_high;
+  logic [177:0]       write_data;
+  logic               low_gclk;
+  logic               high_gclk;
+  logic [2:0]         req_q;
+  logic               we_q;
+  logic [8:0]         addr_q;
+  logic               read_issue;
+  logic [2:0]         read_kind;
+  logic [1:0]         read_quarter;
+  logic [6:0]         read_mbx;
+
+  // Rows that store send nothing and leave the vertical-pass register in the cycle they arrive,
+  // so the stores below need only its valid bit.
+  assign hold_event    = vert_valid && vert_tag.hold_store;
+  assign write_quarter = vert_valid && vert_tag.sram_write;
+  assign write_index   = 2'(vert_tag.blk - 3'd2);
+  assign extra_word    = {extra_lower[1], extra_lower[0], extra_upper[1], extra_upper[0]};
+
+  // place the fifth word at the bottom of all three SRAM words, the request picks the SRAM
   always_comb begin
-    extra_word        = '0;
-    extra_word[10:0]  = hold_lane[8];
-    extra_word[21:11] = hold_lane[9];
-    extra_word[32:22] = hold_lane[0];
-    extra_word[43:33] = hold_lane[1];
+    for (int j = 0; j < 8; j++) begin
+      low_next[11*j +: 11]  = vert_lane[j];
+      high_next[11*j +: 11] = vert_lane[j];
+    end
+    high_next[89:88] = vert_tag.store_flags;
+    if (extra_pending) begin
+      low_next[43:0]   = extra_word;
+      low_next[87:64]  = extra_word[23:0];
+      high_next[19:0]  = extra_word[43:24];
+      high_next[83:40] = extra_word;
+    end
   end
+
+  // The write data flops double as the store for row 6, so the SRAM inputs come straight from
+  // flops. Bits that the fifth word does not use keep the quarter's data.
+  vdec_cg u_low_cg (
+    .clk     (clk),
+    .enable  (hold_event || extra_pending),
+    .scan_en (scan_en),
+    .gclk    (low_gclk)
+  );
+
+  vdec_cg u_high_cg (
+    .clk     (clk),
+    .enable  (write_quarter || extra_pending),
+    .scan_en (scan_en),
+    .gclk    (high_gclk)
+  );
+
+  always_ff @(posedge low_gclk) begin
+    write_low   <= low_next;
+    extra_upper      <= {vert_lane[9], vert_lane[8]};
+  end
+
+  always_ff @(posedge high_gclk) begin
+    write_high  <= high_next;
+    extra_lower <= {vert_lane[9], vert_lane[8]};
+  end
+
+  // register the requests, a write ahead of a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extra_pending <= 1'b0;
+      req_q         <= '0;
+      we_q          <= 1'b0;
+      addr_q        <= '0;
+    end else begin
+      extra_pending <= write_quarter && vert_tag.last_col && vert_tag.blk != 3'd2;
+      if (write_quarter) begin
+        req_q  <= 3'b111;
+        we_q   <= 1'b1;
+        addr_q <= {vert_tag.mbx, write_index};
+      end else if (extra_pending) begin
+        req_q  <= 3'b001 << (addr_q[1:0] - 2'd1);
+        we_q   <= 1'b1;
+        addr_q <= {addr_q[8:2] + 7'd1, 2'b00};
+      end else if (read_issue) begin
+        req_q <= 3'b111;
+        we_q  <= 1'b0;
+        if (read_kind == READ_EXTRA_Y || read_kind == READ_EXTRA_CB || read_kind == READ_EXTRA_CR) begin
+          addr_q <= {read_mbx + 7'd1, 2'b00};
+        end else begin
+          addr_q <= {read_mbx, read_quarter};
+        end
+      end else begin
+        req_q <= '0;
+        we_q  <= 1'b0;
+      end
+    end
+  end
+
+  assign write_data = {write_high, write_low};
+
+  for (genvar s = 0; s < 3; s++) begin : g_port
+    assign sram_req[s]  = req_q[s];
+    assign sram_we[s]   = we_q;
+    assign sram_addr[s] = addr_q;
+  end
+
+  assign sram_wdata[0] = write_data[63:0];
+  assign sram_wdata[1] = write_data[127:64];
+  assign sram_wdata[2] = {14'd0, write_data[177:128]};
 
   // read rows above ahead of need
 
   logic       read_busy;
   logic [1:0] read_job;
   logic [1:0] read_step;
-  logic [6:0] read_mbx;
   logic       read_last_col;
-  logic       read_issue;
   logic       read_final;
-  logic [2:0] read_kind;
-  logic [1:0] read_quarter;
-  logic [2:0] pipe_valid;
-  logic [2:0] pipe_kind [3];
-  logic [2:0] pipe_final;
+  logic [3:0] pipe_valid;
+  logic [2:0] pipe_kind [4];
+  logic [3:0] pipe_final;
   logic       start_job;
   logic [1:0] start_kind;
   logic [6:0] start_mbx;
@@ -1058,25 +1449,26 @@ module vdec_ovl
     end
   end
 
-  // follow each read to its data
+  // follow each read to its data, one cycle in the request flops and three in the SRAM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_final <= '0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         pipe_kind[i] <= READ_A;
       end
     end else begin
-      pipe_valid   <= {pipe_valid[1:0], read_issue};
-      pipe_final   <= {pipe_final[1:0], read_final};
+      pipe_valid   <= {pipe_valid[2:0], read_issue};
+      pipe_final   <= {pipe_final[2:0], read_final};
       pipe_kind[0] <= read_kind;
       pipe_kind[1] <= pipe_kind[0];
       pipe_kind[2] <= pipe_kind[1];
+      pipe_kind[3] <= pipe_kind[2];
     end
   end
 
-  assign copy_valid = pipe_valid[2];
-  assign copy_kind  = pipe_kind[2];
+  assign copy_valid = pipe_valid[3];
+  assign copy_kind  = pipe_kind[3];
 
   // keep flags above and region states
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1100,41 +1492,15 @@ module vdec_ovl
       if (copy_valid && copy_kind == READ_C) begin
         flags_c <= copy_word[177:176];
       end
-      if (copy_valid && pipe_final[2] && (copy_kind == READ_B || copy_kind == READ_EXTRA_Y)) begin
+      if (copy_valid && pipe_final[3] && (copy_kind == READ_B || copy_kind == READ_EXTRA_Y)) begin
         loaded_b <= 1'b1;
       end else if (in_xfer && in_top_edge && in_region_b) begin
         loaded_b <= 1'b0;
       end
-      if (copy_valid && pipe_final[2] && copy_kind != READ_A && copy_kind != READ_B && copy_kind != READ_EXTRA_Y) begin
+      if (copy_valid && pipe_final[3] && copy_kind != READ_A && copy_kind != READ_B && copy_kind != READ_EXTRA_Y) begin
         loaded_c <= 1'b1;
       end else if (in_xfer && in_top_edge && in_region_c) begin
         loaded_c <= 1'b0;
-      end
-    end
-  end
-
-  // drive the row SRAM ports
-
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      sram_req[s]   = 1'b0;
-      sram_we[s]    = 1'b0;
-      sram_addr[s]  = {read_mbx, read_quarter};
-      sram_wdata[s] = write_word[64*s +: 64];
-      if (write_quarter) begin
-        sram_req[s]  = 1'b1;
-        sram_we[s]   = 1'b1;
-        sram_addr[s] = {vert_tag.mbx, write_index};
-      end else if (extra_pending) begin
-        sram_req[s]   = extra_sram == 2'(s);
-        sram_we[s]    = 1'b1;
-        sram_addr[s]  = extra_addr;
-        sram_wdata[s] = extra_word;
-      end else if (read_issue) begin
-        sram_req[s] = 1'b1;
-        if (read_kind == READ_EXTRA_Y || read_kind == READ_EXTRA_CB || read_kind == READ_EXTRA_CR) begin
-          sram_addr[s] = {read_mbx, 2'b00} + 9'd4;
-        end
       end
     end
   end
@@ -1188,12 +1554,16 @@ module vdec_ovl
   latency_bound: assert property (@(posedge clk) disable iff (!rst_n)
     !(pix_valid && pix_ready && check_out0_stamp > check_ready_low) || check_cycle - check_out0_stamp <= 32'd7);
 
+  // take rows in block and row order
+  row_order: assert property (@(posedge clk) disable iff (!rst_n)
+    !in_xfer || (res_blk == in_blk && res_row == in_row && ready_blk == in_blk && ready_row == in_row));
+
   // run one row SRAM job at a time
   one_job: assert property (@(posedge clk) disable iff (!rst_n)
     !start_job || !read_busy);
 
   // keep copies apart from stores
   copy_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    !copy_valid || !(vert_consume && vert_tag.edge_store));
+    !copy_valid || !(vert_valid && vert_tag.edge_store));
 
 endmodule
