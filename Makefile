@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CFG := signoff/vdec.toml
 
-.PHONY: all cases model-test bench mutants early ci signoff clean
+.PHONY: all cases model-test bench early ci picture clean
 
 all: place
 
@@ -29,6 +29,11 @@ early: global_place
 
 # everything CI runs
 ci: model-test bench ci-flow early
+
+# layout picture of the placed design for the README
+picture: place
+	PICTURE_DB=build/vdec/3_place.odb PICTURE_DEF=build/vdec/3_place.def openroad -no_init -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/vdec/3_place.def runs/place.png
 
 clean:
 	rm -rf build/vdec build/signoff

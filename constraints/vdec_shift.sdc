@@ -1,0 +1,64 @@
+# vdec scan shift mode
+
+# Shift clocks
+# The tester drives both clock ports from one 25 MHz shift clock, so the two clocks are
+# synchronous in this mode.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_fab -period 40.0 [get_ports clk_fab]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_fab}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fab}]
+
+# Shift holds scan_en high and test_mode high, which opens every clock gate and hands the
+# flop resets to the reset ports.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers, loads and fanout
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Budgets count from the mean clock arrival at the block's registers
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+set outside [at_mean_arrival clk_core]
+set scan_in [get_ports {scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 16.0 $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+set_output_delay {*}$outside -max 16.0 $scan_out
+set_output_delay {*}$outside -min 0 $scan_out
+
+# Core side ports
+set core_in [get_ports {cmd_valid cmd_data[*] pix_ready}]
+set core_out [get_ports {cmd_ready cmd_err cmd_fault pix_valid pix_data[*] pix_last}]
+set_input_delay {*}$outside -max 3.8 $core_in
+set_input_delay {*}$outside -min 0 $core_in
+set_output_delay {*}$outside -max 3.8 $core_out
+set_output_delay {*}$outside -min 0 $core_out
+
+# AXI4 read master
+set outside [at_mean_arrival clk_fab]
+set axi_in [get_ports {m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid}]
+set axi_out [get_ports {m_axi_araddr[*] m_axi_arlen[*] m_axi_arvalid m_axi_rready}]
+set_input_delay {*}$outside -max 3.75 $axi_in
+set_input_delay {*}$outside -min 0 $axi_in
+set_output_delay {*}$outside -max 3.75 $axi_out
+set_output_delay {*}$outside -min 0 $axi_out
+
+# With test_mode high the reset ports reach every flop directly, also the D pins of the reset
+# state synchronizers. They are static during shift, so they get an input delay of 0 against
+# their own clock and a bound of one fabric period with no hold check.
+set core_reset [get_ports core_rst_n]
+set fabric_reset [get_ports fab_rst_n]
+set_input_delay {*}[at_mean_arrival clk_core] 0 $core_reset
+set_input_delay {*}[at_mean_arrival clk_fab] 0 $fabric_reset
+set resets [get_ports {core_rst_n fab_rst_n}]
+set_max_delay 7.518 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,212 @@
+Implementation flow
+===================
+
+The block is implemented by the project's own Yosys and OpenROAD scripts, one script a stage, driven by make from the repository root. Every stage reads the checkpoint of the stage before it and writes its own into ``build/vdec/``, so you can stop after any stage, look at its database, and go on from there. The flow reads the kit from ``$PDK_ROOT/ihp-sg13g2`` and takes the parasitic estimates of the ORFS IHP platform at run time, and no kit or ORFS file is copied into the repository.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Stage
+     - Script
+     - Work and checkpoint
+   * - Set-up
+     - ``flow/setup.tcl``
+     - Reads the slow-corner Liberty of the standard cells and writes the approved cell list (``cells_approved.txt``), the cells that no stage may place (``cells_dont_use.txt``) and the drive-16 cells that only the clock tree may use (``cells_clock_only.txt``). It prints every refused cell with the reason.
+   * - Synthesis
+     - ``flow/synth.tcl``
+     - Reads the RTL list of ``design.json`` with ``read_slang``, flattens, maps the flops and then the logic to the slow-corner Liberty without the refused cells, and writes ``synth.v`` with the cell count in ``reports/synth_cells.txt``.
+   * - Floorplan
+     - ``flow/floorplan.tcl``
+     - Maps every flop to its scan twin, sizes the core, places the SRAMs, the pins and the SRAM interface bands, and builds the power grid (``2_floorplan.odb``).
+   * - Global placement
+     - ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``
+     - Places the cells timing- and routability-driven, stitches the 16 scan chains by placement into ``chains.txt``, and stops on any untimed endpoint (``3_1_global.odb``).
+   * - Placement
+     - ``flow/place.tcl``
+     - Gives each constant load a tie cell of its own, buffers the ports, repairs slew, capacitance, fanout and setup timing, and legalizes. Repair keeps every buffer and every cell's footprint, because it would otherwise remove the SRAM wrappers' delay cells or size them into plain buffers. It writes ``3_place.odb`` with its ``.sdc`` and ``.v``, and the reports below.
+
+The settings of every stage are kept together in ``flow/settings.tcl``, grouped by stage. The floorplan figures are derived in the floorplan document.
+
+The placement reports in ``build/vdec/reports/`` are timed at the slow corner (slow_1p08V_125C Liberty of the cells and SRAMs) with the functional constraints, so with 5% derates and the setup uncertainty, and with ideal clocks, because the tree is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Report
+     - Content
+   * - ``place_summary.txt``
+     - Total negative slack and the worst slack of ``clk_core``, ``clk_fab`` and the recovery checks.
+   * - ``place_worst.txt``
+     - Start and end points of the 20 worst paths of each group, with their slack.
+   * - ``place_paths.txt``
+     - The same paths in full.
+   * - ``place_cells.txt``
+     - Instances and area by cell.
+   * - ``synth_cells.txt``
+     - Cells of the synthesized netlist by role.
+   * - ``check_setup.txt``
+     - Findings of ``check_setup`` after scan stitching.
+
+Cell list
+---------
+
+The set-up stage finds the refused cells by their Liberty description rather than by name: tri-state outputs by their ``three_state`` attribute, latches by their ``latch`` group unless the cell is an integrated clock gate, the bus keeper by its ``bus_hold`` driver type, decap cells by ``is_decap_cell``, and the 4-input NAND and NOR, the 4:1 mux and AOI221 by the shape of their output function. Buffers and inverters are recognized by their function, and those of drive 16 are kept for the clock tree only. Delay cells are buffers named ``dlygate``, and only ``sg13g2_dlygate4sd3_1`` is kept. Synthesis also keeps the delay cell and the clock gates out of its own mapping, because the RTL places them by hand, and it never maps logic to the antenna diode.
+
+On the installed kit the stage refuses 21 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reason
+     - Cells
+   * - 4-input NAND and NOR
+     - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``
+   * - 4:1 mux, AOI221
+     - ``sg13g2_mux4_1``, ``sg13g2_a221oi_1``
+   * - Tri-state drivers
+     - ``sg13g2_ebufn_2/4/8``, ``sg13g2_einvn_2/4/8``
+   * - Latches
+     - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``, ``sg13g2_dllrq_1``
+   * - Bus keeper
+     - ``sg13g2_sighold``
+   * - Delay cells other than the largest
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+   * - Decap cells
+     - ``sg13g2_decap_4``, ``sg13g2_decap_8``
+
+``sg13g2_buf_16`` and ``sg13g2_inv_16`` are approved for clock nets only.
+
+Synthesis
+---------
+
+Synthesis runs Yosys's generic optimization flat, then names every flop after its register (``splitnets`` and ``rename -wire`` before ``dfflibmap``), so that equivalence and the constraints can find registers by their RTL names. A register ``addr_q`` of wrapper ``win0`` becomes ``win0.addr_q[3]_reg``. ABC then maps the logic for delay at the core period with its ``-D`` target and the script ``strash; dch -f; map -B 0.9; topo; stime -c; upsize; dnsize``. The kit's default script gives slow logic, and the script leaves out ABC's buffering, because placement repairs fanout with real wire lengths. Constants are tied with one ``sg13g2_tiehi`` and one ``sg13g2_tielo``, and placement later gives each load its own tie cell.
+
+The SRAM macros are black boxes from their slow-corner Liberty. The ``sg13g2_dlygate4sd3_1`` cells of the SRAM wrappers and the ``sg13g2_slgcp_1`` clock gates are instantiated in the RTL and pass through unchanged.
+
+``reports/synth_cells.txt`` counts the cells by role. The figure that sets ``LANES`` is the line without buffers and ties, which counts logic, flops, clock gates and delay cells.
+
+Make targets
+------------
+
+The top-level Makefile includes ``flow/flow.mk``. Run the targets from the repository root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Result
+   * - ``make setup``
+     - Cell lists in ``build/vdec/``.
+   * - ``make synth``
+     - ``build/vdec/synth.v``.
+   * - ``make floorplan``
+     - ``build/vdec/2_floorplan.odb``.
+   * - ``make global_place``
+     - ``build/vdec/3_1_global.odb`` and ``build/vdec/chains.txt``.
+   * - ``make place``
+     - ``build/vdec/3_place.odb``, ``.sdc`` and ``.v``, with the reports in ``build/vdec/reports/``.
+   * - ``make ci-flow``
+     - Runs through global placement and then the floorplan check on ``3_1_global.odb``.
+   * - ``make check-floorplan``
+     - Runs the floorplan check on ``CHECK_DB`` (default ``build/vdec/3_place.odb``).
+   * - ``make flow-clean``
+     - Removes ``build/vdec/``.
+
+A stage runs again only when the content of one of its inputs has changed: its script, the settings, the constraints, the pin order file, the RTL listed in ``design.json``, or the checkpoint before it. ``build/vdec/stamps/`` holds a SHA-256 sum of those inputs for each stage, and a stamp file is rewritten only when the sums differ, so touching a file without changing it rebuilds nothing. OpenROAD runs with ``THREADS`` threads (4 by default), which you can set on the command line, for example ``make place THREADS=2``. Each stage writes its log to ``build/vdec/logs/``.
+
+Checks that stop the flow
+-------------------------
+
+The flow fails, with a non-zero exit, on the faults below. ``make ci-flow`` meets all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Fault
+     - Where it is caught
+   * - A constraint that matches nothing
+     - OpenSTA only warns about a name that it cannot find, so make searches each stage's log for such warnings. An empty object list stops the SDC itself.
+   * - An illegal macro placement
+     - The floorplan stage stops on a macro that is off the manufacturing grid, outside the core, or overlaps another macro.
+   * - An unconnected supply
+     - The floorplan stage stops on a supply pin of any instance that is on no net, and on ``check_power_grid`` for ``VDD`` or ``VSS``.
+   * - An unconstrained endpoint
+     - The global placement stage runs ``check_setup`` for unconstrained endpoints, clocks, loops and generated clocks once the chains are stitched, and stops on any finding.
+
+The floorplan check, ``scripts/check_floorplan.tcl``, then holds the placed design and the settings to the floorplan and scan targets. Each line of its output is ``PASS`` or ``FAIL`` with the figure behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Rule
+   * - ``outline``
+     - Core aspect ratio 1.5 within 0.01.
+   * - ``utilization``
+     - Cells and macros over the core at most 52%, and no more than 15 points below.
+   * - ``macro_orientation``
+     - ``win0`` and ``win1`` R0 (pins south), the row and plane SRAMs MX (pins north).
+   * - ``macro_places``
+     - ``win1`` in the north-east corner, ``win0`` on the north edge with the AXI gap, ``row0`` in the south-east corner with 100 um channels above, ``bp0`` to ``bp2`` from the south-west corner 30 um apart.
+   * - ``halos``
+     - No cell within 20 um of a macro.
+   * - ``channel_blockages``
+     - A soft blockage over each row channel.
+   * - ``pin_sides``
+     - Every signal port on the edge and in the stretch that the pin order file and the floorplan give it.
+   * - ``routing_layers``
+     - Signal routing up to Metal5, signal pins at most on Metal5, supply pins on TopMetal2.
+   * - ``sram_straps``
+     - Metal5 supply straps over every SRAM.
+   * - ``chain_count`` to ``chain_lengths``
+     - 16 chains covering every scan flop, each link as listed in ``chains.txt`` from ``scan_in[k]`` to ``scan_out[k]``, one clock a chain, no chain ending on a synchronizer's first stage, lengths within one flop in a domain, and the longest chain no longer than the best split of the 16 chains between the domains allows.
+
+Run times
+---------
+
+On this machine with ``THREADS=4``, the netlist of about 95,000 cells (117,000 instances after placement) took these times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Time
+   * - Set-up
+     - under 1 s
+   * - Synthesis
+     - 3 min
+   * - Floorplan
+     - 1 min
+   * - Global placement and scan stitching
+     - 2.5 min
+   * - Placement
+     - 7 to 10 min, most of it in ``repair_timing``
+   * - Floorplan check
+     - 1 min
+
+Running the flow
+----------------
+
+To build the block through placement, run:
+
+.. code-block:: sh
+
+   make place
+
+To run what CI runs for the flow:
+
+.. code-block:: sh
+
+   make ci-flow
+
+``FLOW_OUT`` sends the outputs to another folder under ``build/``, for example ``make place FLOW_OUT=build/vdec_b``, and ``DESIGN_JSON`` names another design description.

@@ -1,0 +1,89 @@
+# vdec implementation flow
+
+FLOW_OUT ?= build/vdec
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SDC_FUNC ?= constraints/vdec_func.sdc
+PIN_ORDER ?= constraints/vdec.pins
+CHECK_DB ?= $(FLOW_OUT)/3_place.odb
+
+FLOW_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+FLOW_ENV = OUT_DIR=$(FLOW_OUT) TOP=$(FLOW_TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC_FUNC=$(SDC_FUNC) PIN_ORDER=$(PIN_ORDER) CORE_PERIOD_NS=$(CORE_PERIOD_NS) RTL_FILES="$(RTL_FILES)"
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+# A stage reruns when the content of its inputs changes. Each .sum file is rewritten only then,
+# so its date moves only with the content.
+STAMPS = $(FLOW_OUT)/stamps
+define content_stamp
+	@mkdir -p $(STAMPS) $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# OpenSTA only warns when an SDC name matches nothing, so the log is searched for it.
+define sdc_matches
+	@if grep -E 'WARNING STA-[0-9]+\] .* not found' $(1); then echo "flow: a constraint matches nothing"; exit 1; fi
+endef
+
+.PHONY: setup synth floorplan global_place place ci-flow check-floorplan flow-clean FORCE
+
+setup: $(FLOW_OUT)/cells_approved.txt
+synth: $(FLOW_OUT)/synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+global_place: $(FLOW_OUT)/3_1_global.odb
+place: $(FLOW_OUT)/3_place.odb
+
+# Set-up: the approved cell list from the kit's Liberty
+$(STAMPS)/setup.sum: flow/setup.tcl $(CELL_LIBERTY) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/cells_approved.txt: $(STAMPS)/setup.sum
+	tclsh flow/setup.tcl $(CELL_LIBERTY) $(FLOW_OUT)
+
+# Synthesis
+$(STAMPS)/synth.sum: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(FLOW_OUT)/cells_approved.txt FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/synth.v: $(STAMPS)/synth.sum
+	$(FLOW_ENV) yosys -q -c flow/synth.tcl -l $(FLOW_OUT)/logs/synth.log
+	@cat $(FLOW_OUT)/reports/synth_cells.txt
+
+# Floorplan, pins, scan flops, SRAM bands and power grid
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/settings.tcl $(SDC_FUNC) $(PIN_ORDER) $(FLOW_OUT)/synth.v FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/floorplan.log flow/floorplan.tcl
+	$(call sdc_matches,$(FLOW_OUT)/logs/floorplan.log)
+
+# Global placement and scan chains
+$(STAMPS)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_OUT)/2_floorplan.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/3_1_global.odb: $(STAMPS)/global_place.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/global_place.log flow/global_place.tcl
+	$(call sdc_matches,$(FLOW_OUT)/logs/global_place.log)
+
+# Repair and detailed placement
+$(STAMPS)/place.sum: flow/place.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_OUT)/3_1_global.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/place.log flow/place.tcl
+	$(call sdc_matches,$(FLOW_OUT)/logs/place.log)
+
+# Checks of the placed design against the floorplan and scan targets
+check-floorplan:
+	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: $(FLOW_OUT)/3_1_global.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan CHECK_DB=$(FLOW_OUT)/3_1_global.odb
+
+flow-clean:
+	rm -rf $(FLOW_OUT)

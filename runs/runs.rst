@@ -1,0 +1,118 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, in order, with a record of its own where it changed the design or the flow. Slack is setup slack at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty, with ideal clocks until the clock tree is built. Area is the standard cells and macros of the placed database. Hold, overflow and DRC count are given once the stages that produce them have run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 12 10 10 10 8 8 8 17
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS core (ns)
+     - WNS fab (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+   * - 1
+     - 5081bf9, LANES 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 93,877 cells, 1.44 mm2
+   * - 2
+     - 5081bf9, LANES 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 90,790 cells, 1.40 mm2
+   * - 3
+     - 5081bf9, LANES 8
+     - placement
+     - -4.846
+     - -2.609
+     - -6,359
+     - not run
+     - not run
+     - not run
+     - 116,491 instances, 2.71 mm2
+   * - 4
+     - 0eff724
+     - placement
+     - -3.149
+     - -2.604
+     - -1,866
+     - not run
+     - not run
+     - not run
+     - 116,309 instances, 2.71 mm2
+   * - 5
+     - 937f49c, fetch in progress
+     - placement
+     - -4.449
+     - +0.014
+     -
+     - not run
+     - not run
+     - not run
+     - 114,674 instances, 2.75 mm2
+   * - 6
+     - 9e6f239, overlap in progress
+     - placement
+     - -0.238
+     - +0.205
+     -
+     - not run
+     - not run
+     - not run
+     - 94,592 cells, 116,839 instances, 2.77 mm2
+   * - 7
+     - 70e5b75
+     - placement, area mapping
+     - -0.431
+     - +0.171
+     - -2.6
+     - not run
+     - not run
+     - not run
+     - 77,791 cells, 100,097 instances, 2.72 mm2
+   * - 8
+     - 70e5b75
+     - placement, 52% start
+     - -0.773
+     - +1.056
+     - -1.4
+     - not run
+     - not run
+     - not run
+     - 94,592 cells, 116,809 instances, 2.77 mm2
+   * - 9
+     - 70e5b75
+     - placement, scan_en repaired
+     - -0.207
+     - +1.044
+     - -0.6
+     - not run
+     - not run
+     - not run
+     - 94,592 cells, 119,647 instances, 2.79 mm2
+
+Cells are counted without buffers and ties, as the size check counts them. The records:
+
+- :doc:`run01_first_synthesis`: cell count and the choice of ``LANES``.
+- :doc:`run03_first_placement`: the long paths of the first placement and the RTL changes that followed.
+- :doc:`run07_area_mapping`: area against delay mapping in synthesis.
+- :doc:`run08_starting_utilization`: the core sized for 52% at the start, and the scan enable tree.
+
+``run09_place_worst.txt`` lists the worst paths of run 9, and ``place.png`` is its layout.
