@@ -62,7 +62,7 @@ You can run the model on any command file and compare its output with an east fi
 ::
 
    python3 model/vdec_model.py tests/cases/inter_p.cmd --pix tests/cases/inter_p.pix
-   python3 model/vdec_model.py tests/cases/fabreset.cmd --failed 0:0:0 --failed 0:1:0 --failed 0:2:0 --failed 0:3:0
+   python3 model/vdec_model.py tests/cases/fabreset.cmd --failed 0:1:0
    python3 model/vdec_model.py tests/cases/workload.cmd --counts
 
 ``--failed P:X:Y`` marks macroblock ``(X, Y)`` of picture ``P`` (counted from 0 in the stream) as lost to a fabric reset, and ``--counts`` prints the unit counts of every macroblock and the largest of each unit.
@@ -132,8 +132,8 @@ Cases
      - Two independent P streams of 4x2 and 3x2 macroblocks, each starting with its configuration.
      - Core reset in the middle of ``reset_a``, then ``reset_b`` from its first word, checked against ``reset_b.pix``
    * - ``fabreset``
-     - A P picture of 4x1 macroblocks, all inter and one of them fourmv, then a normal P picture of 3x2 macroblocks. The east file expects every sample of picture 0 predicted as 128.
-     - Fabric reset that fails the fetch of all four macroblocks of picture 0 (``--failed 0:0:0`` to ``0:3:0``)
+     - A P picture of 3x1 macroblocks, intra, inter and intra, then a normal P picture of 3x2 macroblocks. Only the inter macroblock has a fetch, so which fetch a fabric reset loses does not depend on the fetch's queue depths. The east file expects its inter blocks predicted as 128.
+     - Fabric reset that fails the fetch of macroblock (1, 0) of picture 0 (``--failed 0:1:0``)
    * - ``proto_hdr``
      - A P picture of 10x1 macroblocks: two macroblocks without coded blocks, then seven headers with coded blocks and no coefficients. The seventh header is refused (word 21). The east file holds the first two groups.
      - Check the fault, then core reset and ``clean``

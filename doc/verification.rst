@@ -370,3 +370,19 @@ The table gives the runs on the integrated RTL at a core period of 8.417 ns with
      - ``cmd_fault`` at edge t+1 for all three cases, then ``clean``
 
 The eleven runs take about 7 s together. Each run was also repeated with seeds 21 to 24 (44 runs), and all passed. Gate-level runs and the four-state simulation were not run here.
+
+Mutants
+-------
+
+signoff draws mutants of the RTL and runs every bench run on each. In the run on commit 70e5b75, the bench caught 29 of 30 mutants over all modules and 19 of 20 in control logic, above the bars of 26 and 14. A first draw on an earlier commit left macroblock row bit 4 of the intake untested, because no picture had more than 15 macroblock rows, and the ``edges`` case got a 2x19 macroblock intra picture for it. Two mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no run catches it
+   * - ``vdec_mc_hlane.sv``: bit 17 of the 2-D horizontal sum stuck at 0
+     - The sum reaches bit 17 only when it is negative, and then the shifted result is negative with the bit or without it, so it clips to 0 either way. No input changes an output, but the tool's proof did not finish.
+   * - ``vdec_cmd.sv``: ``port == P_TAKE`` stuck at 0 in the term that keeps ``cmd_ready`` up while the intake waits inside a packet
+     - It only drops ``cmd_ready`` for a cycle when ``cmd_valid`` is low inside a packet. The interface document does not bound ``cmd_ready`` in that case, so the bench has nothing to hold it to. A rule on the intake's acceptance rate inside a packet would let a run catch it.

@@ -22,7 +22,7 @@ The design has reached placement. The clock trees, routing and sign-off are not 
 | Bench, mutants | all runs pass, mutant bars | 11 of 11 runs, 29 of 30 and 19 of 20 mutants caught | `make bench` |
 | Hold, insertion delay and skew, hold-buffer area, IR drop, DRC, LVS, cell-list check | see the requirements | not run yet | |
 
-The figures come from commit FIGCOMMIT. The runs are recorded in [runs/runs.rst](runs/runs.rst).
+The figures come from commit 973e91b (RTL unchanged since 70e5b75). The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## What is closed and what is open
 
