@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the concrete case that shows it. The table gives the fix that the design carries and the bench run or flow step that covers it. Bench runs are named as in the verification plan (``+test=NAME``).
+The plan was reviewed before any design work, from the requirements and the plan alone, and reviewed again later on the same terms. Each fault below comes with the concrete case that shows it. The table gives the fix that the design carries and the bench run or flow step that covers it. Bench runs are named as in the verification plan (``+test=NAME``).
 
 First review
 ------------

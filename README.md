@@ -20,7 +20,7 @@ The design has reached placement. The clock trees, routing and sign-off are not 
 | Starting utilization | 52% | 51.9% at the start, 55.6% after placement repair | run 9 |
 | Scan | full scan, 16 chains, one clock domain each | 15,804 flops in 16 chains (14 on clk_core, 2 on clk_fab) | run 9 |
 | Bench, mutants | all runs pass, mutant bars | 11 of 11 runs, 29 of 30 and 19 of 20 mutants caught | `make bench` |
-| Hold, insertion delay and skew, hold-buffer area, IR drop, DRC, LVS, cell-list check | see the requirements | not run yet | |
+| Hold, insertion delay and skew, hold-buffer area, IR drop, DRC, LVS, cell-list check | the specification's targets (doc/spec.rst) | not run yet | |
 
 The figures come from commit 973e91b (RTL unchanged since 70e5b75). The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
