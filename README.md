@@ -15,7 +15,7 @@ The design has reached placement. The clock trees, routing and sign-off are not 
 | Throughput, worst-case 1080p stream | 448 cycles a macroblock or fewer | 253 | bench `workload`, `make bench` |
 | Core clock, setup at the slow corner with 5% OCV | 8.417 ns, trial target WNS -0.42 ns at placement | WNS -0.207 ns, ideal clocks | run 9 |
 | Fabric clock, setup at the slow corner with 5% OCV | 7.518 ns, trial target WNS -0.38 ns at placement | WNS +1.044 ns, ideal clocks | run 9 |
-| Cells, buffers and ties aside | about 32,000, locked ceiling 64,000 (96,000 in synthesis) | 94,592 in synthesis (78,168 logic, 15,804 flops); 119,647 instances after placement | run 9 |
+| Cells, buffers and ties aside | about 32,000, locked ceiling 64,000 (96,000 in synthesis) | 94,080 by signoff's `size` check (PASS, at most 96,000); 119,647 instances after placement | run 9, `signoff run --only size` |
 | Outline | 3:2, long sides north and south | 2,739.36 x 1,829.52 um core (1.497) | run 9 |
 | Starting utilization | 52% | 51.9% at the start, 55.6% after placement repair | run 9 |
 | Scan | full scan, 16 chains, one clock domain each | 15,804 flops in 16 chains (14 on clk_core, 2 on clk_fab) | run 9 |
