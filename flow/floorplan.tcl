@@ -189,10 +189,21 @@ proc place_band {wrapper} {
     set edge [pin_edge_y $macro]
     set halo [expr {round($::halo * $::dbu)}]
 
+    # Find the read data registers by their nets, because flattening can name one after
+    # the net that it drives instead of its wrapper
+    set readers [dict create]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $macro} { dict set readers [$other getInst] 1 }
+        }
+    }
+
     # Gather the wrapper's registers and delay cells, near their macro pin
     set cells {}
     foreach inst [$block getInsts] {
-        if {$inst eq $macro || ![string match $wrapper.* [$inst getName]]} continue
+        if {$inst eq $macro} continue
+        if {![string match $wrapper.* [$inst getName]] && ![dict exists $readers $inst]} continue
         set x [wanted_x $inst $macro]
         if {$x eq ""} {
             foreach iterm [$inst getITerms] {

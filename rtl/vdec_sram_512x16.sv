@@ -16,7 +16,6 @@ module vdec_sram_512x16 (
   logic [8:0]  addr_q;
   logic [15:0] wdata_q;
   logic [15:0] bmask_q;
-  logic        read_q;
 
   always_ff @(posedge clk) begin
     req_q   <= req;
@@ -73,15 +72,11 @@ module vdec_sram_512x16 (
     .A_BIST_BM   (16'd0)
   );
 
-  // read data register, loaded the cycle after a read
+  // read data register
+  // The macro changes its output only on a read and holds it otherwise, so the register
+  // samples it every cycle and the read path carries no load-enable mux.
   always_ff @(posedge clk) begin
-    read_q <= req_q & ~we_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
 endmodule

@@ -14,7 +14,6 @@ module vdec_sram_512x64 (
   logic        we_q;
   logic [8:0]  addr_q;
   logic [63:0] wdata_q;
-  logic        read_q;
 
   always_ff @(posedge clk) begin
     req_q   <= req;
@@ -65,15 +64,11 @@ module vdec_sram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // read data register, loaded the cycle after a read
+  // read data register
+  // The macro changes its output only on a read and holds it otherwise, so the register
+  // samples it every cycle and the read path carries no load-enable mux.
   always_ff @(posedge clk) begin
-    read_q <= req_q & ~we_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
 endmodule
