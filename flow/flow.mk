@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAMPS = $(FLOW_OUT)/stamps
 define content_stamp
 	@mkdir -p $(STAMPS) $(FLOW_OUT)/logs $(FLOW_OUT)/reports
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); $(if $(1),echo "$(1)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -31,13 +31,17 @@ define sdc_matches
 	@if grep -E 'WARNING STA-[0-9]+\] .* not found' $(1); then echo "flow: a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: setup synth floorplan global_place place ci-flow check-floorplan flow-clean FORCE
+.PHONY: setup synth floorplan global_place place cts global_route detailed_route final ci-flow check-floorplan flow-clean FORCE
 
 setup: $(FLOW_OUT)/cells_approved.txt
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 global_place: $(FLOW_OUT)/3_1_global.odb
 place: $(FLOW_OUT)/3_place.odb
+cts: $(FLOW_OUT)/4_cts.odb
+global_route: $(FLOW_OUT)/5_1_grt.odb
+detailed_route: $(FLOW_OUT)/5_2_route.odb
+final: $(FLOW_OUT)/final.odb
 
 # Set-up: the approved cell list from the kit's Liberty
 $(STAMPS)/setup.sum: flow/setup.tcl $(CELL_LIBERTY) FORCE
@@ -47,8 +51,9 @@ $(FLOW_OUT)/cells_approved.txt: $(STAMPS)/setup.sum
 	tclsh flow/setup.tcl $(CELL_LIBERTY) $(FLOW_OUT)
 
 # Synthesis
-$(STAMPS)/synth.sum: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(FLOW_OUT)/cells_approved.txt FORCE
-	$(content_stamp)
+# The bench's part of the design file does not touch synthesis, so only the top's name is stamped.
+$(STAMPS)/synth.sum: flow/synth.tcl $(RTL_FILES) $(FLOW_OUT)/cells_approved.txt FORCE
+	$(call content_stamp,top $(FLOW_TOP))
 
 $(FLOW_OUT)/synth.v: $(STAMPS)/synth.sum
 	$(FLOW_ENV) yosys -q -c flow/synth.tcl -l $(FLOW_OUT)/logs/synth.log
@@ -77,6 +82,37 @@ $(STAMPS)/place.sum: flow/place.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_OUT)/3_
 $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/place.log flow/place.tcl
 	$(call sdc_matches,$(FLOW_OUT)/logs/place.log)
+
+# Clock trees, then repair on propagated clocks at both corners
+$(STAMPS)/cts.sum: flow/cts.tcl flow/corners.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_OUT)/3_place.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/cts.log flow/cts.tcl
+	$(call sdc_matches,$(FLOW_OUT)/logs/cts.log)
+
+# Global routing, antennas and fill
+$(STAMPS)/global_route.sum: flow/global_route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/4_cts.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/5_1_grt.odb: $(STAMPS)/global_route.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/global_route.log flow/global_route.tcl
+
+# Detailed routing
+$(STAMPS)/detailed_route.sum: flow/detailed_route.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_1_grt.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/5_2_route.odb: $(STAMPS)/detailed_route.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/detailed_route.log flow/detailed_route.tcl
+
+# Final database, DEF, netlist and extracted timing
+$(STAMPS)/final.sum: flow/final.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_2_route.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/final.odb: $(STAMPS)/final.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/final.log flow/final.tcl
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb ;
 
 # Checks of the placed design against the floorplan and scan targets
 check-floorplan:

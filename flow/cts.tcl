@@ -1,0 +1,117 @@
+# Clock trees and repair after them
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_corners {slow fast}
+read_db $out/3_place.odb
+read_sdc $::env(SDC_FUNC)
+routing_setup
+
+# Take the SRAM clock pins off the tree. The builder would balance them against the
+# gated registers and clock them late, where they must lead their read registers.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend srams $inst
+    [$inst findITerm A_CLK] disconnect
+}
+
+# Build both trees. Clusters stay within the fanout limit of 8, and drive-16 buffers
+# are allowed only here.
+set_dont_use [dont_use_data_only]
+set cluster_size 8
+set cluster_diameter 60
+set buffer_distance 200
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter \
+    -distance_between_buffers $buffer_distance \
+    -repair_clock_nets
+set_dont_use [dont_use_list]
+
+# Registers on a net, looking through the few gates or buffers in front of them
+proc registers_on {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend found $inst
+            continue
+        }
+        if {$depth == 0 || [[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[registers_on [$output getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "cts: [$net getName] has no driver"
+}
+
+# Hang each SRAM clock pin one buffer above the leaf that clocks most of its read data
+# registers, so that the macro leads them by about one buffer delay
+foreach sram $srams {
+    set leaves [dict create]
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach register [registers_on [$iterm getNet] 3] {
+            dict incr leaves [[$register findITerm CLK] getNet]
+        }
+    }
+    if {[dict size $leaves] == 0} { error "cts: no read data register found for [$sram getName]" }
+    set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+    set parent [[[driver_of $leaf] findITerm A] getNet]
+    [$sram findITerm A_CLK] connect $parent
+    puts "cts: [$sram getName] clocked from [$parent getName], above [$leaf getName]"
+}
+
+# Legalize the clock buffers
+estimate_parasitics -placement
+detailed_placement
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_clock_skew -setup -digits 3 > $out/reports/cts_skew.txt
+report_corners "cts before repair"
+
+# Repair setup with the test controls held, as in the functional mode
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffer_removal -match_cell_footprint
+detailed_placement
+estimate_parasitics -placement
+
+# Repair hold with the test controls free, so that scan shift paths get their delays too
+set hold_margin 0.05
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -skip_buffer_removal -match_cell_footprint
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "cts after repair"
+
+# Reports
+set reports $out/reports
+report_clock_skew -setup -digits 3 >> $reports/cts_skew.txt
+report_clock_skew -hold -digits 3 >> $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/cts_hold_paths.txt
+report_tns -digits 3 > $reports/cts_summary.txt
+
+write_db $out/4_cts.odb
+write_sdc $out/4_cts.sdc
+puts "cts: done"
