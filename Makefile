@@ -4,12 +4,14 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CFG := signoff/vdec.toml
 
-.PHONY: all cases model-test bench early ci picture clean
+.PHONY: all cases model-test bench early ci picture own-checks signoff clean
 
 all: place
 
-# flow stages
+# flow stages, GDS, hand-off views and the physical checks
 include flow/flow.mk
+include flow/views.mk
+include flow/checks.mk
 
 # regenerate the bench cases from the reference model
 cases:
@@ -34,6 +36,23 @@ ci: model-test bench ci-flow early
 picture: place
 	PICTURE_DB=build/vdec/3_place.odb PICTURE_DEF=build/vdec/3_place.def openroad -no_init -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/vdec/3_place.def runs/place.png
+
+# the project's own checks on the final design, each run even when an earlier one fails
+own-checks: final
+	@status=0; \
+	$(MAKE) own-checks-physical CHECK_DB=build/vdec/final.odb || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=build/vdec/final.odb || status=1; \
+	scripts/scan_shift_sim.sh build/vdec/final.v build/vdec/chains.txt || status=1; \
+	scripts/reset_x_sim.sh build/vdec/synth.v || status=1; \
+	scripts/reset_x_sim.sh build/vdec/final.v || status=1; \
+	exit $$status
+
+# full build to GDS and hand-off views, then sign-off and the own checks
+signoff: final gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out build/signoff/vdec || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/vdec build/signoff

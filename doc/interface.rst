@@ -150,6 +150,8 @@ The DSP sends 64-bit words. A packet starts with a header word whose bits 63:60 
 
 Any other type is a protocol error.
 
+``cmd_ready`` is low at the start of every packet. The block checks a header word while it is offered, so ``cmd_ready`` rises only after an edge at which ``cmd_valid`` is high with a header that can be taken, and the header is accepted at the following edge at the earliest. A macroblock header waits longer, until its flag bits have been read from the bitplanes. Inside a packet ``cmd_ready`` is low whenever the intake has no room, and the DSP must not rely on any other pattern of ``cmd_ready``.
+
 Picture configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -429,7 +431,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``core_rst_n`` low
      - All core logic resets: ``cmd_ready``, ``pix_valid``, ``cmd_err`` and ``cmd_fault`` go low, the settings, planes, headers, windows and row buffers are lost. Both halves of both FIFOs clear. The fabric side holds a request already presented on AR until ``m_axi_arready``, and accepts and discards the read data of every burst still outstanding.
    * - ``core_rst_n`` high
-     - ``cmd_ready`` is high from edge 3 of ``clk_core``, so the first word can be accepted at edge 4. The block waits for a configuration packet.
+     - The intake checks words from edge 3 of ``clk_core``, so a configuration word offered then is accepted at edge 4. The block waits for a configuration packet.
    * - ``fab_rst_n`` low
      - ``m_axi_arvalid`` and ``m_axi_rready`` go low at once. Both FIFOs clear. Every window whose fetch has not completed is marked failed, ``cmd_err`` is set, and the core goes on: the macroblocks of failed windows are sent east with a prediction of 128.
    * - ``fab_rst_n`` high
