@@ -73,7 +73,8 @@
       "+test=backpressure +seed=8",
       "+test=core_reset +seed=9",
       "+test=fab_reset +seed=10",
-      "+test=protocol +seed=11"
+      "+test=protocol +seed=11",
+      "+test=faults +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

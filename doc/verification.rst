@@ -19,7 +19,7 @@ The bench consists of two files in ``tb/``: ``vdec_tb.sv`` (the top) and ``vdec_
    * - Resets
      - Both resets are asserted 1 ns after time 0. The fabric reset is released after 8 core cycles and the core reset 10 core cycles later, each half a period away from a rising edge of its own clock.
    * - Command driver
-     - Presents the words of ``NAME.cmd`` in order on ``cmd_valid`` and ``cmd_data`` and holds each word until it is accepted. The first word is offered from the first cycle after the core reset. Some runs leave random gaps between words.
+     - Presents the words of ``NAME.cmd`` in order on ``cmd_valid`` and ``cmd_data``. The first word is offered from the first cycle after the core reset. Some runs leave random gaps between words, and some withdraw a waiting word for one cycle before they offer the same word again. ``cmd_data`` never changes before the word on it is accepted.
    * - East monitor
      - Drives ``pix_ready`` (always high, random, or in long stretches) and compares every accepted word with ``NAME.pix``.
    * - Memory model
@@ -73,7 +73,7 @@ You can also build and run it directly with Verilator. The cell and SRAM models 
    * - ``+max_cycles=N``
      - Watchdog in core cycles (default 3,000,000)
 
-The entries for sign-off are ``+test=workload +seed=1``, ``+test=intra +seed=2``, ``+test=inter_p +seed=3``, ``+test=inter_b +seed=4``, ``+test=edges +seed=5``, ``+test=wide +seed=6``, ``+test=frames +seed=7``, ``+test=backpressure +seed=8``, ``+test=core_reset +seed=9``, ``+test=fab_reset +seed=10`` and ``+test=protocol +seed=11``. The bench files are ``tb/vdec_axi_mem.sv`` and ``tb/vdec_tb.sv``, the top is ``vdec_tb``, the data folder is ``tests/cases`` and the timescale is 1ns/1ps.
+The entries for sign-off are ``+test=workload +seed=1``, ``+test=intra +seed=2``, ``+test=inter_p +seed=3``, ``+test=inter_b +seed=4``, ``+test=edges +seed=5``, ``+test=wide +seed=6``, ``+test=frames +seed=7``, ``+test=backpressure +seed=8``, ``+test=core_reset +seed=9``, ``+test=fab_reset +seed=10``, ``+test=protocol +seed=11`` and ``+test=faults +seed=12``. The bench files are ``tb/vdec_axi_mem.sv`` and ``tb/vdec_tb.sv``, the top is ``vdec_tb``, the data folder is ``tests/cases`` and the timescale is 1ns/1ps.
 
 Checks
 ------
@@ -112,7 +112,7 @@ Every run applies the checks below. A run fails at the end if any check failed, 
 Runs
 ----
 
-Unless the table says otherwise, the memory model draws the latency of each burst from 64 to 128 fabric cycles (the range of the specification), counted from the AR handshake to the first beat. It then lowers ``m_axi_arready`` and leaves a gap before a beat in 20% of the cycles, the driver leaves a gap after a command word in 10% of the cycles, and ``pix_ready`` is high in 75% of the cycles.
+Unless the table says otherwise, the memory model draws the latency of each burst from 64 to 128 fabric cycles (the range of the specification), counted from the AR handshake to the first beat. It then lowers ``m_axi_arready`` and leaves a gap before a beat in 20% of the cycles, the driver leaves a gap after a command word in 10% of the cycles, and ``pix_ready`` is high in 75% of the cycles. In ``intra``, ``inter_p``, ``inter_b``, ``edges`` and ``wide`` the driver also withdraws a word that waits for ``cmd_ready`` in 5% of the cycles.
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +129,11 @@ Unless the table says otherwise, the memory model draws the latency of each burs
    * - ``intra``
      - ``intra``
      - Random
-     - I and BI pictures of many sizes, overlap on every kind of edge, every bitplane mode, saturating residuals
+     - I and BI pictures of many sizes, overlap on every kind of edge, every bitplane mode, saturating residuals. Norm-6 planes with no tile row (3x1 macroblocks) and with tiles but no residual column (3x5), Norm-2 on one macroblock, and a raw plane followed by five spare payload words
    * - ``inter_p``
      - ``inter_p``
      - Random
-     - P pictures: 1MV and fourmv, skipped runs longer than six, every transform type, intensity compensation, bilinear and bicubic luma, overlap with mixed macroblock kinds
+     - P pictures: 1MV and fourmv, skipped runs longer than six, every transform type, intensity compensation, bilinear and bicubic luma, overlap with mixed macroblock kinds, fourmv macroblocks with all four luma blocks intra
    * - ``inter_b``
      - ``inter_b``
      - Random
@@ -153,7 +153,7 @@ Unless the table says otherwise, the memory model draws the latency of each burs
    * - ``backpressure``
      - ``backpressure``
      - Fixed latency of 64 fabric cycles, no gaps, ``pix_ready`` low for 100 to 800 cycles at a time and high for 20 to 300
-     - Window slots are not overwritten while the east port stalls the pipeline
+     - Window slots are not overwritten while the east port stalls the pipeline. The last picture sends six coded headers ahead and then their six coefficient packets back to back
    * - ``core_reset``
      - ``reset_a``, ``reset_b``
      - Random
@@ -165,9 +165,13 @@ Unless the table says otherwise, the memory model draws the latency of each burs
    * - ``protocol``
      - ``proto_hdr``, ``proto_coef``, ``proto_count``, ``clean``
      - Random AXI, no command gaps
-     - Each protocol error, its recovery by the core reset, and a clean picture afterwards
+     - The three errors of the outstanding-header rules, their recovery by the core reset, and a clean picture afterwards
+   * - ``faults``
+     - ``proto_type``, ``proto_plane``, ``proto_imode``, ``proto_first``, ``proto_order``, ``proto_late``, ``proto_config``, ``proto_dir``, ``proto_bits``, ``proto_code``, ``clean``
+     - Random AXI, no command gaps
+     - The other protocol errors, each followed by a core reset, then a clean picture
 
-The seed of each run is its position in the list of sign-off entries (1 to 11).
+The seed of each run is its position in the list of sign-off entries (1 to 12).
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
@@ -188,6 +192,49 @@ Error and reset runs
 
 ``protocol``
    The bench offers the words of the case up to the offending word given in ``NAME.info`` and holds that word on the port. Let t be the first rising edge at which it is offered. ``cmd_ready`` must be low at t, so that the word is not accepted, ``cmd_fault`` must be low at t and high from edge t+1 on, and ``cmd_ready`` must stay low until the core reset, which comes at least 200 cycles after t and only when every expected east word has arrived. The core reset must clear ``cmd_fault``. After the three faulty cases, ``clean`` must match fully.
+
+``faults``
+   The run applies the rules of ``protocol`` to the cases below, with the last edge at which ``cmd_fault`` may first be sampled high. Once high, ``cmd_fault`` must stay high until the core reset. Every east word that the model expects from the packets accepted before the error must match, and no other word may arrive.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 18 52 30
+
+      * - Case
+        - Offending word
+        - ``cmd_fault`` high by
+      * - ``proto_type``
+        - Packet type 5 after a complete macroblock
+        - t+1
+      * - ``proto_plane``
+        - Bitplane packet with PLANE 3
+        - t+1
+      * - ``proto_imode``
+        - Bitplane packet with IMODE 7
+        - t+1
+      * - ``proto_first``
+        - Header as the first word after the core reset, before any configuration
+        - t+1
+      * - ``proto_order``
+        - Header at MBX 2 where MBX 1 is expected
+        - t+1
+      * - ``proto_late``
+        - Bitplane packet after a header of the same picture
+        - t+1
+      * - ``proto_config``
+        - Configuration while a header with coded blocks 0 and 1 is outstanding
+        - t+1
+      * - ``proto_dir``
+        - B header with inter luma blocks, BDIR 0 and no plane 1
+        - t+15
+      * - ``proto_bits``
+        - The header after a row-skip plane whose NBITS is one short
+        - t+200
+      * - ``proto_code``
+        - The header after a Norm-6 plane that holds the code ``0001100001111``
+        - t+200
+
+   For ``proto_first``, t is edge 3 after the core reset, because a good first word is accepted at edge 4. For the two bitplane cases, t is the edge at which the word after the packet is first offered, as the interface document defines the fault there. Each of them first sends an intra picture in full, so that the run also shows that packets accepted before the fault complete.
 
 Design review coverage
 ----------------------
@@ -249,6 +296,10 @@ The bench resolves the following points of the interface document as stated here
 
 * The offending word of a protocol error must meet ``cmd_ready`` low at the first edge at which it is offered, and ``cmd_fault`` must rise at that edge. Because ``cmd_ready`` is a register, the intake can only meet this if it looks at a word while holding ``cmd_ready`` low whenever the next word could be refused, for example at a packet boundary.
 * ``m_axi_rready`` is checked for edge 4 only after a fabric reset alone. At power-on the core is still in reset when the fabric reset ends, and the interface does not say when the read-data FIFO accepts data in that case.
+* A word may be withdrawn before it is accepted, because the interface document does not require ``cmd_valid`` to stay high until ``cmd_ready``. The bench offers the same word again after a withdrawal. It never offers a different word in its place, because the intake checks the word that it sees at a boundary and takes whatever word is on the port at the edge of acceptance, and the interface document does not say what happens in that case.
+* The interface document lets ``cmd_ready`` fall at any time inside a packet and gives no rate for the words of a packet. The bench therefore does not check ``cmd_ready`` inside a packet, apart from the rules of the protocol and reset checks.
+* A B header with no direction is refused only after its plane flags have been read, and ``cmd_fault`` is first sampled high at edge t+15. The interface document gives the general rule of edge t+1 with no exception for this error. The bench accepts t+15 for it, which is the edge t+14 at which the intake unit chapter lets ``cmd_fault`` rise, until the interface document settles the point.
+* The interface document does not say what the east port sends for a header that is still outstanding when a protocol error occurs. With block 0 of such a header uncoded, the block sent the first 6 words of its group, which need no coefficients, and the model sends none. The faulty cases therefore leave block 0 of every outstanding header coded, so that no word of such a group is ready before the fault.
 * The bench finds configuration packets by their fixed fields (type 1, a width of 1 to 1920, a height of 1 to 1088, zero reserved bits in words 0 and 4), and the last header of a picture as the header word of the last macroblock of its grid. These positions are used only by ``frames`` and ``fab_reset``, where the bench stops if it does not find exactly two configurations.
 
 Checks shown to fail
@@ -299,10 +350,29 @@ Each kind of check was shown to fail on a behavioural stand-in of the block that
 
 A change of the rounding constants of the overlap filter in a copy of the RTL (r0 and r1 swapped) was caught by ``intra``, ``inter_p`` and ``wide`` at their first smoothed word. ``workload``, which has no smoothed edge, passed with it.
 
+The checks added with the ``faults`` run and the withdrawn words were shown to fail as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Fault
+     - Run
+     - Bench output
+   * - ``cmd_fault`` bound of ``proto_dir`` set to t+14 in the bench
+     - ``faults``
+     - ``cmd_fault low 14 cycles after offending word 40 was presented``
+   * - ``proto_config`` with block 0 of the outstanding header uncoded
+     - ``faults``
+     - ``east word 40 beyond the 40 expected``, for 6 words
+   * - Copy of the RTL with both ``port == P_TAKE`` terms of ``port_next_takes`` removed
+     - ``inter_b``
+     - ``inter_b stalled: 578 of 1494 east words, 576 of 1876 command words accepted``, and likewise in the other four runs that withdraw words
+
 Results
 -------
 
-The table gives the runs on the integrated RTL at a core period of 8.417 ns with the seeds of the sign-off list, built with Verilator 5.046. Wall time is that of the simulation alone on one thread, without the build (about 45 s).
+The table gives the runs on the integrated RTL at a core period of 8.417 ns with the seeds of the sign-off list, built with Verilator 5.046. Wall time is that of the simulation alone on one thread, without the build (about 70 s).
 
 .. list-table::
    :header-rows: 1
@@ -316,65 +386,131 @@ The table gives the runs on the integrated RTL at a core period of 8.417 ns with
    * - ``workload``
      - pass
      - 262 us
-     - 1.18 s
+     - 1.24 s
      - 4,801 east words. 25,300 core cycles from group 10 to group 110, ``FIGURE mb_cycles 253``
    * - ``intra``
      - pass
-     - 350 us
-     - 1.42 s
-     - 16,022 east words in 333 groups of 24 pictures
+     - 388 us
+     - 1.73 s
+     - 17,130 east words in 356 groups of 28 pictures
    * - ``inter_p``
      - pass
-     - 144 us
-     - 0.77 s
-     - 3,804 east words, 2,844 bursts
+     - 154 us
+     - 0.71 s
+     - 4,094 east words, 2,978 bursts
    * - ``inter_b``
      - pass
-     - 63 us
-     - 0.41 s
+     - 64 us
+     - 0.31 s
      - 1,494 east words, 1,369 bursts
    * - ``edges``
      - pass
-     - 138 us
-     - 0.67 s
-     - 3,370 east words, 2,583 bursts
+     - 180 us
+     - 0.89 s
+     - 5,196 east words, 2,408 bursts
    * - ``wide``
      - pass
-     - 215 us
-     - 0.93 s
+     - 219 us
+     - 1.22 s
      - 11,522 east words in 240 groups
    * - ``frames``
      - pass
      - 37 us
-     - 0.17 s
+     - 0.20 s
      - 85 bursts answered with SLVERR
    * - ``backpressure``
      - pass
-     - 180 us
-     - 0.90 s
-     - 1,924 east words, 2,036 bursts
+     - 234 us
+     - 0.98 s
+     - 2,502 east words, 2,480 bursts
    * - ``core_reset``
      - pass
      - 28 us
-     - 0.16 s
-     - Reset after 193 of 386 words of ``reset_a`` with 40 bursts outstanding
+     - 0.18 s
+     - Reset after 193 of 386 words of ``reset_a`` with 41 bursts outstanding
    * - ``fab_reset``
      - pass
-     - 20 us
-     - 0.13 s
+     - 21 us
+     - 0.17 s
      - Reset with 37 requests unanswered
    * - ``protocol``
      - pass
-     - 35 us
-     - 0.12 s
+     - 36 us
+     - 0.23 s
      - ``cmd_fault`` at edge t+1 for all three cases, then ``clean``
+   * - ``faults``
+     - pass
+     - 78 us
+     - 0.32 s
+     - ``cmd_fault`` at t+1 for the seven word checks, t+15 for ``proto_dir``, t+18 and t+13 after the two faulty planes, then ``clean``
 
-The eleven runs take about 7 s together. Each run was also repeated with seeds 21 to 24 (44 runs), and all passed. Gate-level runs and the four-state simulation were not run here.
+The twelve runs take about 8.4 s together. Gate-level runs and the four-state simulation were not run here.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all runs of the bench together, and holds both to 90%. You run it as follows. The points that no run reaches are listed in ``coverage/uncovered.txt`` of the output folder.
+
+::
+
+   signoff run signoff/vdec.toml --only coverage -j 2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bench
+     - Lines
+     - Branches
+   * - 11 runs, no exclusion
+     - 98.96% (2,857 of 2,887)
+     - 98.79% (1,224 of 1,239)
+   * - 12 runs, 3 exclusions
+     - 99.79% (2,865 of 2,871)
+     - 99.68% (1,226 of 1,230)
+
+Most points that the 11 runs missed were in the bitplane decoder and the intake: faulty planes, Norm-6 plans without a tile row or without a residual column, Norm-2 on a single macroblock, spare payload words, a B header with no direction, and the intake waiting for a withdrawn word after it has raised ``cmd_ready``. The motion compensation missed a fourmv macroblock whose four luma blocks are all intra. The cases added to ``intra``, ``inter_p`` and ``backpressure``, the withdrawn words and the ``faults`` run reach all of them.
+
+Code that no input can reach is excluded in ``signoff/vdec_coverage.toml``, with the reason for each entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Excluded code
+     - Why no input reaches it
+   * - ``vdec_bpd``, the check for PLANE 3 or IMODE 7 when a bitplane packet starts
+     - The intake refuses such a packet at its boundary, so it never reaches the decoder. The check repeats one of the intake.
+   * - ``vdec_mc``, the default arm of ``inverted()``
+     - The function is called only with a nonzero mode.
+   * - ``vdec_ovl``, the arm of ``pack_count_next`` for a group that ends with fewer than four pairs in hand
+     - Every group holds an even number of sample pairs, so ``pack_total`` is 4, 6 or 8 when the last row of a group is accepted.
+
+Four points stay uncovered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reason
+   * - ``vdec_bpd.sv`` line 417, a plane of no macroblocks
+     - Only a WIDTH or HEIGHT outside the ranges of the interface document reaches it (0, or above 2032, where the 7-bit macroblock count wraps). The interface document does not define the outcome, so no run sends one.
+   * - ``vdec_bpd.sv`` lines 457 and 584, the default arms of the IMODE case in ``S_PLAN`` and of the phase case under ``step_fire``
+     - IMODE 7 is refused by the intake, and ``step_fire`` is low in ``PH_DONE``, the one phase without an arm. They are not excluded because an exclusion can only name the text ``default: begin``, which five covered arms of the module share.
+   * - ``vdec_rst_sync.sv`` line 20, the ``test_mode`` arm
+     - The bench holds ``test_mode`` at 0, as in functional mode.
 
 Mutants
 -------
 
-signoff draws mutants of the RTL and runs every bench run on each. In the run on commit 70e5b75, the bench caught 29 of 30 mutants over all modules and 19 of 20 in control logic, above the bars of 26 and 14. A first draw on an earlier commit left macroblock row bit 4 of the intake untested, because no picture had more than 15 macroblock rows, and the ``edges`` case got a 2x19 macroblock intra picture for it. Two mutants survive:
+signoff draws mutants of the RTL and runs every bench run on each. The run below took 14 minutes on two threads.
+
+::
+
+   signoff run signoff/vdec.toml --only mutants -j 2
+
+With the 12 runs, the bench caught 29 of 30 mutants over all modules and 19 of 20 in control logic, above the bars of 26 and 14, and 4 more mutants were proved equivalent and replaced. The draw and the verdicts are those of the run on commit 70e5b75 with 11 runs. A first draw on an earlier commit left macroblock row bit 4 of the intake untested, because no picture had more than 15 macroblock rows, and the ``edges`` case got a 2x19 macroblock intra picture for it. Two mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -384,5 +520,7 @@ signoff draws mutants of the RTL and runs every bench run on each. In the run on
      - Why no run catches it
    * - ``vdec_mc_hlane.sv``: bit 17 of the 2-D horizontal sum stuck at 0
      - The sum reaches bit 17 only when it is negative, and then the shifted result is negative with the bit or without it, so it clips to 0 either way. No input changes an output, but the tool's proof did not finish.
-   * - ``vdec_cmd.sv``: ``port == P_TAKE`` stuck at 0 in the term that keeps ``cmd_ready`` up while the intake waits inside a packet
-     - It only drops ``cmd_ready`` for a cycle when ``cmd_valid`` is low inside a packet. The interface document does not bound ``cmd_ready`` in that case, so the bench has nothing to hold it to. A rule on the intake's acceptance rate inside a packet would let a run catch it.
+   * - ``vdec_cmd.sv`` line 394: ``port == P_TAKE`` stuck at 0 in the term of ``port_next_takes`` that keeps ``cmd_ready`` high after the first word of a packet with payload
+     - ``cmd_ready`` falls for one cycle after the first word of every packet that has payload words, and the payload then follows. The mutant passes every run, and a count added to a copy of the RTL with the same change found 241 such cycles in ``workload`` against none on the RTL. The interface document gives no rate for the words of a packet, and ``cmd_ready`` may fall inside a packet whenever the input stage is full, so the bench has no rule to hold it to. A rule such as "the four words after the first word of a configuration packet are accepted in the next four cycles when they are offered" would let a run catch it.
+
+The term on line 393, which keeps ``cmd_ready`` high while the intake waits for a withdrawn word, is reached by the withdrawn words. A copy of the RTL without both terms stalls in every run that withdraws words.

@@ -285,24 +285,41 @@ def intra_coefficients(rng, heavy):
     return blocks
 
 
+# Norm-6 plans with no tile row or no residual column, Norm-2 on a single
+# macroblock, and a raw plane followed by five spare payload words
+INTRA_MORE_PICTURES = (
+    # width MB, height MB, type, overlap, IMODE, INVERT, spare bits
+    (3, 1, I, 2, bitplane.NORM6, 0, 0),
+    (3, 5, I, 2, bitplane.NORM6, 1, 0),
+    (1, 1, BI, 2, bitplane.NORM2, 1, 0),
+    (2, 2, I, 2, bitplane.RAW, 0, 320),
+)
+
+
+def intra_picture(builder, rng, number, mbw, mbh, ptype, overlap, imode, invert, spare_bits):
+    width, height = 16 * mbw, 16 * mbh
+    present = 4 if imode is not None else 0
+    builder.picture(width, height, ptype, overlap=overlap, present=present, rnd=number & 1)
+    flags = None
+    if imode is not None:
+        # a tighter mix for the run-length modes, so some rows and columns are empty
+        density = 0.5 if imode in (bitplane.ROWSKIP, bitplane.COLSKIP) else 0.65
+        flags = skip_pattern_flags(rng, mbw, mbh, imode, density)
+        builder.bitplane(model.PLANE_OVERFLAGS, imode, invert, flags, extra_bits=spare_bits)
+    heavy = number % 4 == 1
+    for mby in range(mbh):
+        for mbx in range(mbw):
+            overflag = rng.randint(0, 1)
+            builder.macroblock(mbx, mby, blocks=intra_coefficients(rng, heavy), overflag=overflag)
+
+
 def case_intra():
     builder = CaseBuilder("intra", 1002, lead=2)
     rng = builder.rng
-    for number, (mbw, mbh, ptype, overlap, imode, invert) in enumerate(INTRA_PICTURES):
-        width, height = 16 * mbw, 16 * mbh
-        present = 4 if imode is not None else 0
-        builder.picture(width, height, ptype, overlap=overlap, present=present, rnd=number & 1)
-        flags = None
-        if imode is not None:
-            # a tighter mix for the run-length modes, so some rows and columns are empty
-            density = 0.5 if imode in (bitplane.ROWSKIP, bitplane.COLSKIP) else 0.65
-            flags = skip_pattern_flags(rng, mbw, mbh, imode, density)
-            builder.bitplane(model.PLANE_OVERFLAGS, imode, invert, flags, extra_bits=number % 3 * 5)
-        heavy = number % 4 == 1
-        for mby in range(mbh):
-            for mbx in range(mbw):
-                overflag = rng.randint(0, 1)
-                builder.macroblock(mbx, mby, blocks=intra_coefficients(rng, heavy), overflag=overflag)
+    for number, entry in enumerate(INTRA_PICTURES):
+        intra_picture(builder, rng, number, *entry, spare_bits=number % 3 * 5)
+    for number, entry in enumerate(INTRA_MORE_PICTURES, len(INTRA_PICTURES)):
+        intra_picture(builder, rng, number, *entry)
     builder.flush()
     return builder
 
@@ -432,6 +449,13 @@ def case_inter_p():
             intra = model.ALL_BLOCKS if rng.random() < 0.45 else (rng.choice((0, 0x03, 0x0C, 0x10)) if fourmv else 0)
             p_macroblock(builder, rng, mbx, mby, skip, fourmv, intra, 10, None, rng.randint(0, 1), fourmv,
                          overflag=rng.randint(0, 1))
+
+    # fourmv macroblocks whose luma blocks are all intra, so that only chroma is predicted
+    mbw, mbh = 3, 2
+    refs = References(16 * mbw, 16 * mbh)
+    builder.picture(16 * mbw, 16 * mbh, P, rnd=1, overlap=1, **refs.settings())
+    for index, intra in enumerate((0x0F, 0x0F, 0x00, 0x2F, 0x0F, 0x1F)):
+        p_macroblock(builder, rng, index % mbw, index // mbw, 0, 1, intra, 12, None, 0, 1)
     builder.flush()
     return builder
 
@@ -654,6 +678,15 @@ def case_backpressure():
         for mbx in range(10):
             b_macroblock(builder, rng, mbx, mby, BOTH if rng.random() < 0.7 else rng.choice((FWD, BWD)),
                          reach=150, density=0.8)
+
+    # six coded headers ahead, then their six coefficient packets back to back
+    refs = References(96, 32)
+    builder.picture(96, 32, P, rnd=1, **refs.settings())
+    for index in range(12):
+        luma = random_vector(rng, 150, (1, 3))
+        blocks = {b: dense_block(rng) for b in range(6)}
+        builder.macroblock(index % 6, index // 6, blocks=blocks, vectors=vector_words_for(FWD, False, one_vector(luma)),
+                           ttypes=random_ttypes(rng), lead=0 if index % 6 == 5 else 5)
     builder.flush()
     return builder
 
@@ -753,6 +786,110 @@ def case_proto_count():
     return builder
 
 
+def case_proto_type():
+    builder = protocol_builder("proto_type", 1016, 64)
+    rng = builder.rng
+    builder.send(raw_p_header(0, 0, 0x05, rng))
+    builder.send(raw_coefficients(rng, 0x05))
+    builder.send([(5 << 60) | 0x0123456789])
+    builder.send(raw_p_header(1, 0, 0, rng))
+    return builder
+
+
+def case_proto_plane():
+    builder = protocol_builder("proto_plane", 1017, 48)
+    builder.send(packets.bitplane_words(3, bitplane.RAW, 0, "101"))
+    builder.send(raw_p_header(0, 0, 0, builder.rng))
+    return builder
+
+
+def case_proto_imode():
+    builder = protocol_builder("proto_imode", 1018, 48)
+    builder.send(packets.bitplane_words(0, 7, 0, "101"))
+    builder.send(raw_p_header(0, 0, 0, builder.rng))
+    return builder
+
+
+def case_proto_first():
+    builder = CaseBuilder("proto_first", 1025)
+    rng = builder.rng
+    builder.send(raw_p_header(0, 0, 0x01, rng))
+    refs = References(32, 16)
+    builder.send(packets.config_words(32, 16, P, **refs.settings()))
+    return builder
+
+
+def case_proto_order():
+    builder = protocol_builder("proto_order", 1019, 64)
+    rng = builder.rng
+    builder.send(raw_p_header(0, 0, 0x30, rng))
+    builder.send(raw_coefficients(rng, 0x30))
+    builder.send(raw_p_header(2, 0, 0x01, rng))
+    builder.send(raw_coefficients(rng, 0x01))
+    return builder
+
+
+def case_proto_late():
+    builder = protocol_builder("proto_late", 1020, 64)
+    rng = builder.rng
+    builder.send(raw_p_header(0, 0, 0x09, rng))
+    builder.send(raw_coefficients(rng, 0x09))
+    builder.send(packets.bitplane_words(0, bitplane.RAW, 0, "0110"))
+    builder.send(raw_p_header(1, 0, 0, rng))
+    return builder
+
+
+def case_proto_config():
+    builder = protocol_builder("proto_config", 1021, 64)
+    rng = builder.rng
+    builder.send(raw_p_header(0, 0, 0, rng))
+    builder.send(raw_p_header(1, 0, 0x03, rng))
+    refs = References(64, 16)
+    builder.send(packets.config_words(64, 16, P, **refs.settings()))
+    builder.send(raw_coefficients(rng, 0x03))
+    return builder
+
+
+def case_proto_dir():
+    builder = CaseBuilder("proto_dir", 1022)
+    rng = builder.rng
+    refs = References(48, 16)
+    builder.picture(48, 16, B, rnd=1, **refs.settings())
+    builder.send([packets.header_word(0, 0, bdir=BWD, cbp=0x11)] + b_vectors(rng, BWD, 8))
+    builder.send(raw_coefficients(rng, 0x11))
+    builder.send([packets.header_word(1, 0, intra=0x30, bdir=0, cbp=0x01)] + b_vectors(rng, FWD, 8))
+    builder.send(raw_coefficients(rng, 0x01))
+    return builder
+
+
+def plane_fault_builder(name, seed):
+    """An intra picture sent in full, then a picture whose overflag plane is faulty."""
+    builder = CaseBuilder(name, seed)
+    rng = builder.rng
+    builder.picture(32, 16, I, overlap=1)
+    for mbx in range(2):
+        builder.send([packets.header_word(mbx, 0, cbp=0x3F)])
+        builder.send(raw_coefficients(rng, 0x3F))
+    builder.picture(48, 32, I, overlap=2, present=4)
+    return builder
+
+
+def case_proto_bits():
+    builder = plane_fault_builder("proto_bits", 1023)
+    code = bitplane.encode_bitplane(bitplane.ROWSKIP, 0, 3, 2, [1, 0, 1, 1, 1, 0])
+    builder.send(packets.bitplane_words(model.PLANE_OVERFLAGS, bitplane.ROWSKIP, 0, code, len(code) - 1))
+    builder.send([packets.header_word(0, 0)])
+    return builder
+
+
+def case_proto_code():
+    builder = plane_fault_builder("proto_code", 1024)
+    # 0001100001111 is the one 13-bit prefix that the Norm-6 table leaves out
+    builder.send(packets.bitplane_words(model.PLANE_OVERFLAGS, bitplane.NORM6, 0, "0001100001111", 20))
+    builder.send([packets.header_word(0, 0)])
+    return builder
+
+
 # Output files
 
 def write_case(builder, result):
@@ -788,6 +925,16 @@ CASES = (
     ("proto_hdr", case_proto_hdr, True),
     ("proto_coef", case_proto_coef, True),
     ("proto_count", case_proto_count, True),
+    ("proto_type", case_proto_type, True),
+    ("proto_plane", case_proto_plane, True),
+    ("proto_imode", case_proto_imode, True),
+    ("proto_first", case_proto_first, True),
+    ("proto_order", case_proto_order, True),
+    ("proto_late", case_proto_late, True),
+    ("proto_config", case_proto_config, True),
+    ("proto_dir", case_proto_dir, True),
+    ("proto_bits", case_proto_bits, True),
+    ("proto_code", case_proto_code, True),
     ("clean", case_clean, False),
 )
 

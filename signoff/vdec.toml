@@ -1,5 +1,5 @@
 # vdec sign-off configuration
-include = "signoff/vdec.limits.toml"
+include = ["signoff/vdec.limits.toml", "signoff/vdec_coverage.toml"]
 design = "design.json"
 patience = 4
 

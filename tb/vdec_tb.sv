@@ -6,6 +6,9 @@ module vdec_tb;
   localparam int STALL_CYCLES = 60000;
   localparam int TAIL_CYCLES = 400;
   localparam int FAULT_HOLD_CYCLES = 200;
+  // A B header with no direction is refused only after its plane flags are
+  // read, so cmd_fault is first sampled high at edge t+15, not t+1.
+  localparam int FLAG_LOOKUP_EDGES = 15;
   localparam int FAB_IDLE_CYCLES = 300;
   localparam real FAB_PERIOD = 7.518;
   localparam real FAB_PHASE = 3.137;
@@ -311,6 +314,7 @@ module vdec_tb;
   int     cmd_next = 0;
   int     cmd_stop = 0;
   int     cmd_gap_pct = 0;
+  int     withdraw_pct = 0;
   int     ready_mode = READY_ALWAYS;
   int     ready_pct = 100;
   longint core_cycle = 0;
@@ -321,6 +325,8 @@ module vdec_tb;
   bit     check_fab_release = 0;
   int     fab_release_edge = 0;
   int     fault_index = -1;
+  int     fault_bound = 1;
+  bit     offer_seen = 0;
   bit     fault_presented = 0;
   int     fault_edge = 0;
   int     fault_rise_edge = -1;
@@ -361,13 +367,19 @@ module vdec_tb;
         end
         if (core_release_edge == 4) begin
           check_core_release = 0;
-          if (!(cmd_valid && cmd_ready)) begin
+          if (fault_index == 0) begin
+            $display("[%0t] first command word after the core reset is the offending one", $time);
+          end else if (!(cmd_valid && cmd_ready)) begin
             bench_error("first command word after the core reset not accepted at edge 4");
           end else begin
             $display("[%0t] first command word after the core reset accepted at edge 4", $time);
           end
         end
       end
+
+      // A good first word after the core reset is accepted at edge 4, so an
+      // offending first word counts as presented from edge 3.
+      offer_seen = cmd_valid && (fault_index > 0 || core_release_edge >= 3);
 
       // track the offending word of a protocol case
       if (fault_presented) begin
@@ -379,7 +391,7 @@ module vdec_tb;
                      $time, fault_edge, fault_index);
           end
         end
-        if (!cmd_fault && !flag_reported) begin
+        if (!cmd_fault && !flag_reported && (fault_rise_edge >= 0 || fault_edge >= fault_bound)) begin
           flag_reported = 1;
           bench_error($sformatf("cmd_fault low %0d cycles after offending word %0d was presented",
                                 fault_edge, fault_index));
@@ -393,7 +405,7 @@ module vdec_tb;
             bench_error($sformatf("cmd_ready high %0d cycles after offending word %0d", fault_edge, fault_index));
           end
         end
-      end else if (fault_index >= 0 && cmd_next == fault_index && cmd_valid) begin
+      end else if (fault_index >= 0 && cmd_next == fault_index && offer_seen) begin
         fault_presented = 1;
         fault_edge = 0;
         fault_rise_edge = -1;
@@ -457,7 +469,7 @@ module vdec_tb;
         cmd_next = cmd_next + 1;
       end
 
-      // present the next word
+      // present the next word, or withdraw a waiting one for a cycle and offer it again
       if (cmd_enable && (!cmd_valid || cmd_ready)) begin
         if (cmd_next < cmd_stop && $urandom_range(99) >= cmd_gap_pct) begin
           cmd_valid <= 1'b1;
@@ -465,6 +477,8 @@ module vdec_tb;
         end else begin
           cmd_valid <= 1'b0;
         end
+      end else if (cmd_enable && withdraw_pct > 0 && $urandom_range(99) < withdraw_pct) begin
+        cmd_valid <= 1'b0;
       end
 
       if (slverr_count > 0 || fab_reset_seen) begin
@@ -835,9 +849,13 @@ module vdec_tb;
     wait_case(0);
   endtask
 
+  // faulty cases in order, each with the last edge at which cmd_fault may rise
+  string fault_names[$];
+  int    fault_bounds[$];
+
   task automatic run_protocol();
-    string names[3];
-    names = '{"proto_hdr", "proto_coef", "proto_count"};
+    string names[$];
+    names = fault_names;
 
     foreach (names[n]) begin
       load_case(names[n]);
@@ -847,6 +865,7 @@ module vdec_tb;
       end
       cmd_stop = int'(info[3]) + 1;
       fault_index = int'(info[3]);
+      fault_bound = fault_bounds[n];
       fault_presented = 0;
       if (n == 0) begin
         power_on();
@@ -939,6 +958,7 @@ module vdec_tb;
         report_figure();
       end
       "intra", "inter_p", "inter_b", "edges", "wide": begin
+        withdraw_pct = 5;
         run_plain(test_name);
       end
       "frames": begin
@@ -961,6 +981,15 @@ module vdec_tb;
       end
       "protocol": begin
         cmd_gap_pct = 0;
+        fault_names = '{"proto_hdr", "proto_coef", "proto_count"};
+        fault_bounds = '{1, 1, 1};
+        run_protocol();
+      end
+      "faults": begin
+        cmd_gap_pct = 0;
+        fault_names = '{"proto_type", "proto_plane", "proto_imode", "proto_first", "proto_order", "proto_late",
+                        "proto_config", "proto_dir", "proto_bits", "proto_code"};
+        fault_bounds = '{1, 1, 1, 1, 1, 1, 1, FLAG_LOOKUP_EDGES, FAULT_HOLD_CYCLES, FAULT_HOLD_CYCLES};
         run_protocol();
       end
       default: begin
