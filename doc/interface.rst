@@ -150,7 +150,7 @@ The DSP sends 64-bit words. A packet starts with a header word whose bits 63:60 
 
 Any other type is a protocol error.
 
-``cmd_ready`` is low at the start of every packet. The block checks a header word while it is offered, so ``cmd_ready`` rises only after an edge at which ``cmd_valid`` is high with a header that can be taken, and the header is accepted at the following edge at the earliest. A macroblock header waits longer, until its flag bits have been read from the bitplanes. Inside a packet ``cmd_ready`` is low whenever the intake has no room, and the DSP must not rely on any other pattern of ``cmd_ready``.
+``cmd_ready`` is low at the start of every packet. The block checks a header word while it is offered, so ``cmd_ready`` rises only after an edge at which ``cmd_valid`` is high with a header that can be taken, and the header is accepted at the following edge at the earliest. A macroblock header waits longer, until its flag bits have been read from the bitplanes. Inside a packet ``cmd_ready`` is low whenever the intake has no room, and the DSP must not rely on any other pattern of ``cmd_ready``. The DSP may withdraw a word that has not been accepted, but ``cmd_data`` must not change until that word is accepted, because the checks are made on the word first offered.
 
 Picture configuration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -368,7 +368,7 @@ Coefficient packets pair with headers in order, skipping headers with no coded b
 - an unknown packet type, plane or IMODE, a bitplane packet after a header of the same picture, a B macroblock with no direction, or an MBX or MBY out of order,
 - a bitplane payload that is exhausted before the plane is complete, or a Norm-6 code word that the code table does not hold.
 
-On a protocol error ``cmd_fault`` rises in the cycle after the offending word is presented, ``cmd_ready`` stays low until the core reset, and the word is not accepted. A bitplane packet is accepted whole, and the word after it waits until the plane is decoded. If the packet is faulty, ``cmd_fault`` rises when the decoder finds the fault, and the word after the packet is refused. Packets accepted before the fault complete normally. Only the core reset clears ``cmd_fault``.
+On a protocol error ``cmd_fault`` rises in the cycle after the offending word is presented, ``cmd_ready`` stays low until the core reset, and the word is not accepted. A B macroblock with no direction is found only after its plane flags have been read, so for it ``cmd_fault`` rises 14 cycles later. A bitplane packet is accepted whole, and the word after it waits until the plane is decoded. If the packet is faulty, ``cmd_fault`` rises when the decoder finds the fault, and the word after the packet is refused. Packets accepted before the fault complete normally, except that a macroblock whose header still waits for its coefficients can send part of its group east. Only the core reset clears ``cmd_fault``.
 
 Errors of the picture
 ---------------------

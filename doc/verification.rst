@@ -296,9 +296,9 @@ The bench resolves the following points of the interface document as stated here
 
 * The offending word of a protocol error must meet ``cmd_ready`` low at the first edge at which it is offered, and ``cmd_fault`` must rise at that edge. Because ``cmd_ready`` is a register, the intake can only meet this if it looks at a word while holding ``cmd_ready`` low whenever the next word could be refused, for example at a packet boundary.
 * ``m_axi_rready`` is checked for edge 4 only after a fabric reset alone. At power-on the core is still in reset when the fabric reset ends, and the interface does not say when the read-data FIFO accepts data in that case.
-* A word may be withdrawn before it is accepted, because the interface document does not require ``cmd_valid`` to stay high until ``cmd_ready``. The bench offers the same word again after a withdrawal. It never offers a different word in its place, because the intake checks the word that it sees at a boundary and takes whatever word is on the port at the edge of acceptance, and the interface document does not say what happens in that case.
+* A word may be withdrawn before it is accepted, and the interface document requires the same word to be offered again. The bench never offers a different word in its place.
 * The interface document lets ``cmd_ready`` fall at any time inside a packet and gives no rate for the words of a packet. The bench therefore does not check ``cmd_ready`` inside a packet, apart from the rules of the protocol and reset checks.
-* A B header with no direction is refused only after its plane flags have been read, and ``cmd_fault`` is first sampled high at edge t+15. The interface document gives the general rule of edge t+1 with no exception for this error. The bench accepts t+15 for it, which is the edge t+14 at which the intake unit chapter lets ``cmd_fault`` rise, until the interface document settles the point.
+* A B header with no direction is refused only after its plane flags have been read, and ``cmd_fault`` is first sampled high at edge t+15, 14 cycles later than for the other word checks, as the interface document states.
 * The interface document does not say what the east port sends for a header that is still outstanding when a protocol error occurs. With block 0 of such a header uncoded, the block sent the first 6 words of its group, which need no coefficients, and the model sends none. The faulty cases therefore leave block 0 of every outstanding header coded, so that no word of such a group is ready before the fault.
 * The bench finds configuration packets by their fixed fields (type 1, a width of 1 to 1920, a height of 1 to 1088, zero reserved bits in words 0 and 4), and the last header of a picture as the header word of the last macroblock of its grid. These positions are used only by ``frames`` and ``fab_reset``, where the bench stops if it does not find exactly two configurations.
 
