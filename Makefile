@@ -21,9 +21,9 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# sign-off subset that CI runs on every landing
+# sign-off subset that CI runs on every landing, with coverage since the RTL freeze
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/bench
 
 # constraints and taps on the globally placed database
 early: global_place

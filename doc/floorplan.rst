@@ -15,7 +15,7 @@ The block is a flat 3:2 rectangle with its long sides north and south. The eight
      - Along the north edge, ``win1`` in the north-east corner, ``win0`` west of it with the AXI gap between them.
    * - ``row0``, ``row1``, ``row2``
      - MX, pins north
-     - A column in the south-east corner, ``row0`` at the bottom, with 100 um channels between them.
+     - A column in the south-east corner, ``row0`` at the bottom, with 140 um channels between them.
    * - ``bp0``, ``bp1``, ``bp2``
      - MX, pins north
      - Along the south edge from the south-west corner, 30 um apart.
@@ -69,15 +69,15 @@ The edges must then hold the macros with room to spare, which gives these bounds
      - Plane SRAMs (770.4 um) and the row column (784.48 um), with the south pins between them
      - W > 1,675 um
    * - East
-     - Row column (774.0 um), ``win1`` (191.34 um) and the east pins between them with the halos
-     - H > 1,005 um
+     - Row column (854.0 um), ``win1`` (191.34 um) and the east pins between them with the halos
+     - H > 1,085 um
 
-Halos of 20 um keep the cells off every macro. The rows under a macro and its halo are cut, and a hard placement blockage covers the same area during global placement. The two row channels are 100 um high. The band of ``row0`` or ``row1`` fills the bottom of its channel, and a soft blockage covers the rest of each channel, so that global placement leaves the channel's mouth to the wires that cross it.
+Halos of 20 um keep the cells off every macro. The rows under a macro and its halo are cut, and a hard placement blockage covers the same area during global placement. The two row channels are 140 um high. The band of ``row0`` or ``row1`` fills the bottom of its channel, and a soft blockage covers the rest of each channel, so that global placement leaves the channel's mouth to the wires that cross it. Every signal of a row SRAM leaves its channel through the west mouth, because the macros above and below block Metal1 to Metal4. With 100 um channels, global routing overflowed by one or two tracks in about 950 cells of the grid at the mouths and above ``row2`` (run 12), so the channels were widened to 140 um.
 
 SRAM interface bands
 --------------------
 
-The read path of an SRAM leaves about 0.8 ns after the macro's clock-to-output, so its read-data register, its input registers and its ``sg13g2_dlygate4sd3_1`` cells must stand next to its pins. The floorplan script finds them by their wrapper's instance name (``win0.rdata[7]_reg``, ``win0.g_din[12].u_dly``), adds the gate that drives a delay cell where there is one (the enables), and places them in rows just outside the halo along the pin edge, each cell as close to the x of its macro pin as the row allows, in as few rows as hold them. Inside the row channels this is the bottom of the channel. The band cells are fixed during global placement and legalized with the rest afterwards.
+The read path of an SRAM leaves about 0.8 ns after the macro's clock-to-output, so its read-data register, its input registers and its ``sg13g2_dlygate4sd3_1`` cells must stand next to its pins. The floorplan script finds them by their wrapper's instance name (``win0.g_din[12].u_dly``) and the read registers by the macro's output nets, because flattening can name a read register after the net that it drives (``u_mc.win_rdata[126]_reg``). It adds the gate that drives a delay cell where there is one (the enables), and places them in rows just outside the halo along the pin edge, each cell as close to the x of its macro pin as the row allows, in as few rows as hold them. Inside the row channels this is the bottom of the channel. The band cells are fixed during global placement and legalized with the rest afterwards.
 
 .. list-table::
    :header-rows: 1

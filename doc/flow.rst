@@ -29,7 +29,26 @@ Stages
      - ``flow/place.tcl``
      - Gives each constant load a tie cell of its own, buffers the ports, repairs slew, capacitance, fanout and setup timing, and legalizes. Repair keeps every buffer and every cell's footprint, because it would otherwise remove the SRAM wrappers' delay cells or size them into plain buffers. It writes ``3_place.odb`` with its ``.sdc`` and ``.v``, and the reports below.
 
-The settings of every stage are kept together in ``flow/settings.tcl``, grouped by stage. The floorplan figures are derived in the floorplan document.
+   * - Clock tree
+     - ``flow/cts.tcl``
+     - Builds the ``clk_core`` and ``clk_fab`` trees, hangs each SRAM clock pin above the leaf of its read registers, reads the constraints again with propagated clocks, repairs setup with the test controls held and hold with them free, and writes ``4_cts.odb``.
+   * - Global routing
+     - ``flow/global_route.tcl``
+     - Routes globally, repairs slew, setup and hold on the routed wires and routes the changed nets again, adds antenna diodes, fills every empty site with ``sg13g2_fill_*`` cells, and writes ``5_1_grt.odb`` with its route guides.
+   * - Detailed routing
+     - ``flow/detailed_route.tcl``
+     - Routes on Metal1 to Metal5 with a fixed seed, checks antennas on the real wires, and writes ``5_2_route.odb``.
+   * - Final
+     - ``flow/final.tcl``
+     - Connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
+   * - GDS
+     - ``flow/stream_gds.py``
+     - Streams ``final.def`` with the kit's own cell and SRAM layouts into ``final.gds`` and checks the result against the DEF: instances by cell, vias, wire length by layer, the die, and a label on every pin.
+   * - Views
+     - ``flow/views.tcl``
+     - Writes the hand-off views into ``build/vdec/views/``: an abstract LEF, a Liberty timing model and a SPEF for each of the slow, typical and fast corners, each corner in an OpenROAD session of its own, the netlist with and without supplies, and the SDC.
+
+The settings of every stage up to placement are kept together in ``flow/settings.tcl``, grouped by stage. The stages from the clock tree on read the corners and the clock wiring from ``flow/corners.tcl`` and set their own few figures at the top of each step. The floorplan figures are derived in the floorplan document.
 
 The placement reports in ``build/vdec/reports/`` are timed at the slow corner (slow_1p08V_125C Liberty of the cells and SRAMs) with the functional constraints, so with 5% derates and the setup uncertainty, and with ideal clocks, because the tree is not built yet.
 

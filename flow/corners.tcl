@@ -1,4 +1,4 @@
-# Corner views for the stages from the clock tree on
+# Corners and clock wires for the stages from the clock tree on
 
 # Liberty of each corner: cells, then SRAMs, whose fast view is characterized at -55 C
 set corner_views {
@@ -44,4 +44,11 @@ proc report_corners {stage} {
         }
         puts $line
     }
+}
+
+# Route clocks on Metal3 to Metal5 and estimate them on Metal4, to keep the tree off
+# the resistive lower layers
+proc clock_wires {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+    set_wire_rc -clock -layer Metal4
 }

@@ -6,6 +6,7 @@ read_corners {slow fast}
 read_db $out/3_place.odb
 read_sdc $::env(SDC_FUNC)
 routing_setup
+clock_wires
 
 # Take the SRAM clock pins off the tree. The builder would balance them against the
 # gated registers and clock them late, where they must lead their read registers.
@@ -74,9 +75,7 @@ foreach sram $srams {
     set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
     set parent [[[driver_of $leaf] findITerm A] getNet]
     [$sram findITerm A_CLK] connect $parent
-    puts "cts: [$sram getName] clocked from [$parent getName], above [$leaf getName]"
 }
-
 # Legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement
@@ -85,6 +84,60 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
+
+# Move an SRAM clock pin one level up the tree while any of its interface registers is
+# clocked before it, because the read path and the input holds both need the macro first
+proc arrival {iterm} {
+    set pin [dict get $::clock_pins $iterm]
+    sta::worst_slack -max
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { error "cts: no clock arrival at [get_full_name $pin]" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] { dict set clock_pins [sta::sta_to_db_pin $pin] $pin }
+
+proc registers_before {net depth} {
+    set driver [driver_of $net]
+    if {[$driver findITerm CLK] ne "NULL"} { return [list $driver] }
+    set found {}
+    if {$depth == 0} { return $found }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend found {*}[registers_before [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+
+foreach sram $srams {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+            lappend registers {*}[registers_on $net 3]
+        } elseif {[string match A_BIST* [[$iterm getMTerm] getName]] == 0} {
+            lappend registers {*}[registers_before $net 3]
+        }
+    }
+    set register_clocks [lmap register [lsort -unique $registers] { $register findITerm CLK }]
+    for {set step 0} {1} {incr step} {
+        set sram_time [arrival [$sram findITerm A_CLK]]
+        set first [tcl::mathfunc::min {*}[lmap iterm $register_clocks { arrival $iterm }]]
+        set lead [expr {$first - $sram_time}]
+        if {$lead >= 0.02 || $step == 3} break
+        set net [[$sram findITerm A_CLK] getNet]
+        set above [[driver_of $net] findITerm A]
+        if {$above eq "NULL"} break
+        [$sram findITerm A_CLK] connect [$above getNet]
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s clocked from %s, %.3f ns ahead of the first of %d interface registers" \
+        [$sram getName] [[[$sram findITerm A_CLK] getNet] getName] $lead [llength $register_clocks]]
+}
+
 report_clock_skew -setup -digits 3 > $out/reports/cts_skew.txt
 report_corners "cts before repair"
 

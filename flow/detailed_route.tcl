@@ -6,6 +6,7 @@ read_corners {slow fast}
 read_db $out/5_1_grt.odb
 read_sdc $out/5_1_grt.sdc
 routing_setup
+clock_wires
 read_guides $out/5_1_grt.guide
 set reports $out/reports
 

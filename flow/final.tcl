@@ -5,6 +5,8 @@ source flow/corners.tcl
 read_corners {slow fast}
 read_db $out/5_2_route.odb
 read_sdc $out/5_2_route.sdc
+routing_setup
+clock_wires
 set reports $out/reports
 
 # Connect the supplies of every cell added since the floorplan
@@ -16,10 +18,16 @@ write_def $out/final.def
 write_verilog $out/final.v
 write_sdc $out/final.sdc
 
-# Extract each corner's parasitics with the platform's rules
+# Extract with the platform's rules. The rules hold one process model, so both corners
+# read the same parasitics, which annotate timing only once read back.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $out/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/final.spef
+}
+
+# Reports
 report_corners "final"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/final_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold_paths.txt

@@ -6,11 +6,12 @@ read_corners {slow fast}
 read_db $out/4_cts.odb
 read_sdc $out/4_cts.sdc
 routing_setup
+clock_wires
 set_dont_use [dont_use_list]
 set reports $out/reports
 
 # Route globally and stop on overflow
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 

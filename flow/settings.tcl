@@ -40,7 +40,7 @@ set growth 1.0
 set margin 10.0
 set halo 20.0
 set axi_gap 350.0
-set row_channel 100.0
+set row_channel 140.0
 set plane_gap 30.0
 set west_span 200.0
 set south_span 120.0
@@ -54,7 +54,7 @@ set scan_chains 16
 proc routing_setup {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    set_global_routing_layer_adjustment Metal2 0.45
+    set_global_routing_layer_adjustment Metal3 0.30
+    set_global_routing_layer_adjustment Metal4-Metal5 0.10
 }
