@@ -110,6 +110,15 @@ The SRAM macros are black boxes from their slow-corner Liberty. The ``sg13g2_dly
 
 ``reports/synth_cells.txt`` counts the cells by role. The figure that sets ``LANES`` is the line without buffers and ties, which counts logic, flops, clock gates and delay cells.
 
+Clock tree
+----------
+
+Both trees are built by ``clock_tree_synthesis`` from the placed database. The leaves are clusters of at most 8 sinks within 60 um, because the kit's Liberty limits fanout to 8 on clock nets too, and the trunk has a repeater at most every 200 um. Only the tree may use ``sg13g2_buf_16``. Clock nets are routed on Metal3 to Metal5 and estimated as Metal4 before routing, which keeps the trunk off the resistive lower layers.
+
+The SRAM clock pins are taken off ``clk_core`` before the tree is built. Left on it, the tree builder balances them with the clock gates on one macro tree and clocks them after their read registers, which costs the SRAM read path the most (run 10). After the tree is built, each SRAM clock pin is connected to the net one buffer above the leaf that clocks most of its read registers. With the constraints read again and the clocks propagated, the stage then measures the SRAM's arrival against the earliest of its interface registers (the read registers and the registers that drive its inputs through the delay cells) and moves the pin one level further up while the lead is under 0.02 ns. The plan allows a lead of up to 0.25 ns.
+
+Hold is repaired with ``scan_en`` and ``test_mode`` free, so that the shift paths between neighbouring scan flops get their delays as well, and with a margin of 0.05 ns at both corners. Setup is repaired before that with the test controls held at 0, as in the functional mode.
+
 Make targets
 ------------
 

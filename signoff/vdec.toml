@@ -86,3 +86,44 @@ input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# AXI fields that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "bursts are 16-byte aligned and 1 to 3 beats long, so the low address bits and the upper length bits are 0"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the scan outputs carry no function while scan_en is low, and the two fabric chains end on fabric flops; they are bounded like static pins in the functional constraints"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage[*]_reg"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst_sync.stage[*]_reg"]
+reason = "the fabric reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage[1]_reg", "u_fab_rst_sync.stage[1]_reg"]
+reason = "each domain's synchronized reset clears the other domain's FIFO half through a synchronizer of that domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rdf.g_rgray_w[*].u_sync.d_reg", "u_rdf.g_wgray_r[*].u_sync.d_reg", "u_reqf.g_rgray_w[*].u_sync.d_reg", "u_reqf.g_wgray_r[*].u_sync.d_reg"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reqf.mem[*][*]_reg", "u_rdf.mem[*][*]_reg"]
+reason = "FIFO words, read through a multiplexer that the synchronized write pointer qualifies"
