@@ -10,10 +10,8 @@ clock_wires
 read_guides $out/5_1_grt.guide
 set reports $out/reports
 
-# Route on Metal1 to Metal5 with a fixed seed, so that a rerun repeats exactly
+# Route up to Metal5 with a fixed seed, so that a rerun repeats exactly
 detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -output_drc $reports/drt_violations.rpt \
     -droute_end_iter 64 \
     -or_seed 42 \

@@ -107,6 +107,46 @@ Every run of the flow that decided something is listed here, in order, with a re
      - not run
      - not run
      - 94,592 cells, 119,647 instances, 2.79 mm2
+   * - 10
+     - 70e5b75
+     - clock tree
+     - -0.599
+     - +1.0
+     - 
+     - +0.037
+     - not run
+     - not run
+     - 125,778 instances
+   * - 11
+     - 70e5b75
+     - clock tree, SRAM clocks hung, repeaters every 200 um
+     - not repaired
+     - 
+     - 
+     - not repaired
+     - not run
+     - not run
+     - 
+   * - 12
+     - 89a5844
+     - global route
+     - -0.081 after the tree
+     - 
+     - 
+     - +0.033 after the tree
+     - 960
+     - not run
+     - 119,053 instances after placement
+   * - 13
+     - 89a5844
+     - global route, 140 um row channels
+     - -0.188
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 119,121 instances after placement
 
 Cells are counted without buffers and ties, as the size check counts them. The records:
 
@@ -114,5 +154,6 @@ Cells are counted without buffers and ties, as the size check counts them. The r
 - :doc:`run03_first_placement`: the long paths of the first placement and the RTL changes that followed.
 - :doc:`run07_area_mapping`: area against delay mapping in synthesis.
 - :doc:`run08_starting_utilization`: the core sized for 52% at the start, and the scan enable tree.
+- :doc:`run10_clock_tree`: the SRAM clocks, the read register enable and the tree depth (runs 10 to 12).
 
 ``run09_place_worst.txt`` lists the worst paths of run 9, and ``place.png`` is its layout.
