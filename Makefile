@@ -32,10 +32,9 @@ early: global_place
 # everything CI runs
 ci: model-test bench ci-flow early
 
-# layout picture of the placed design for the README
-picture: place
-	PICTURE_DB=build/vdec/3_place.odb PICTURE_DEF=build/vdec/3_place.def openroad -no_init -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/vdec/3_place.def runs/place.png
+# layout picture of the routed design for the README
+picture: final
+	$(PYTHON_EXE) scripts/layout_picture.py build/vdec/final.def runs/final.png
 
 # the project's own checks on the final design, each run even when an earlier one fails
 own-checks: final

@@ -37,7 +37,7 @@ Stages
      - Routes globally, repairs slew, setup and hold on the routed wires and routes the changed nets again, adds antenna diodes, fills every empty site with ``sg13g2_fill_*`` cells, and writes ``5_1_grt.odb`` with its route guides.
    * - Detailed routing
      - ``flow/detailed_route.tcl``
-     - Routes on Metal1 to Metal5 with a fixed seed, checks antennas on the real wires, and writes ``5_2_route.odb``.
+     - Routes up to Metal5 with a fixed seed, checks antennas on the real wires, and writes ``5_2_route.odb``.
    * - Final
      - ``flow/final.tcl``
      - Connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
@@ -119,6 +119,32 @@ The SRAM clock pins are taken off ``clk_core`` before the tree is built. Left on
 
 Hold is repaired with ``scan_en`` and ``test_mode`` free, so that the shift paths between neighbouring scan flops get their delays as well, and with a margin of 0.05 ns at both corners. Setup is repaired before that with the test controls held at 0, as in the functional mode.
 
+Own checks
+----------
+
+The sign-off command leaves some targets to the project. These scripts cover them, each printing its progress and a last line ``CHECK NAME PASS`` or ``CHECK NAME FAIL`` with the figures, and failing when it cannot run. ``make own-checks`` runs all of them on the final design, and ``make signoff`` runs them after the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Script
+     - Check
+   * - ``scripts/check_cells.tcl``
+     - No instance outside ``cells_approved.txt``, fill, tie and antenna cells included, and no drive-16 cell that drives a net other than a clock net.
+   * - ``scripts/check_clock_tree.tcl``
+     - Late arrival at the slow corner, with the 5% derate, at every flip-flop and SRAM clock pin: ``clk_core`` insertion at most 2.7 ns and skew at most 0.6 ns, and each SRAM clocked 0 to 0.25 ns ahead of the earliest of its interface registers. On a routed database it extracts the parasitics itself. ``clk_fab`` is reported without a limit.
+   * - ``scripts/check_hold_cells.tcl``
+     - Hold buffers (``hold*``) and the SRAM delay cells together under 8% of the standard-cell area, fill left out.
+   * - ``scripts/check_floorplan.tcl``
+     - The floorplan and scan targets, run on the final database as well.
+   * - ``scripts/scan_shift_sim.sh``
+     - Icarus simulation of a netlist in shift mode that pushes 192 bits through each of the 16 chains and compares every bit and each chain's length with ``chains.txt``.
+   * - ``scripts/reset_x_sim.sh``
+     - Four-state Icarus simulation of a netlist: both resets asserted with the clocks running, then no control output unknown in any cycle, idle and with traffic.
+
+``scripts/own_check_faults.sh`` shows each physical check failing on a damaged copy of a database (a refused cell, a drive-16 data buffer, an unbuilt tree, a late and an early SRAM clock, too many hold buffers), and ``scripts/netlist_fault.py`` makes the damaged netlists for the two simulations (a broken or misclocked chain, a control register without its reset).
+
 Make targets
 ------------
 
@@ -144,6 +170,14 @@ The top-level Makefile includes ``flow/flow.mk``. Run the targets from the repos
      - Runs through global placement and then the floorplan check on ``3_1_global.odb``.
    * - ``make check-floorplan``
      - Runs the floorplan check on ``CHECK_DB`` (default ``build/vdec/3_place.odb``).
+   * - ``make cts``, ``make global_route``, ``make detailed_route``, ``make final``
+     - ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and ``final.odb`` with ``final.def``, ``final.v`` and ``final.spef``.
+   * - ``make gds``, ``make views``
+     - ``build/vdec/final.gds`` and the hand-off views in ``build/vdec/views/``.
+   * - ``make own-checks``
+     - The project's own checks on the final design.
+   * - ``make signoff``
+     - Everything to GDS and the views, then ``signoff run signoff/vdec.toml`` in full into ``build/signoff/vdec/``, then the own checks. It fails if either fails.
    * - ``make flow-clean``
      - Removes ``build/vdec/``.
 

@@ -31,7 +31,7 @@ define sdc_matches
 	@if grep -E 'WARNING STA-[0-9]+\] .* not found' $(1); then echo "flow: a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: setup synth floorplan global_place place cts global_route detailed_route final ci-flow check-floorplan flow-clean FORCE
+.PHONY: setup synth floorplan global_place place cts global_route detailed_route eco final ci-flow check-floorplan flow-clean FORCE
 
 setup: $(FLOW_OUT)/cells_approved.txt
 synth: $(FLOW_OUT)/synth.v
@@ -41,6 +41,7 @@ place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 detailed_route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
 final: $(FLOW_OUT)/final.odb
 
 # Set-up: the approved cell list from the kit's Liberty
@@ -105,8 +106,15 @@ $(STAMPS)/detailed_route.sum: flow/detailed_route.tcl flow/corners.tcl flow/sett
 $(FLOW_OUT)/5_2_route.odb: $(STAMPS)/detailed_route.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/detailed_route.log flow/detailed_route.tcl
 
+# Repair on extracted parasitics, routing the touched nets again
+$(STAMPS)/eco.sum: flow/eco.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_2_route.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/5_3_eco.odb: $(STAMPS)/eco.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/eco.log flow/eco.tcl
+
 # Final database, DEF, netlist and extracted timing
-$(STAMPS)/final.sum: flow/final.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_2_route.odb FORCE
+$(STAMPS)/final.sum: flow/final.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/final.odb: $(STAMPS)/final.sum
