@@ -54,11 +54,38 @@ set_output_delay {*}$outside -min 0 $axi_out
 
 # With test_mode high the reset ports reach every flop directly, also the D pins of the reset
 # state synchronizers. They are static during shift, so they get an input delay of 0 against
-# their own clock and a bound of one fabric period with no hold check.
+# their own clock and a bound of one shift period with no hold check. Their tree to some
+# 4,000 flops is longer than a functional period and need not be shorter.
 set core_reset [get_ports core_rst_n]
 set fabric_reset [get_ports fab_rst_n]
 set_input_delay {*}[at_mean_arrival clk_core] 0 $core_reset
 set_input_delay {*}[at_mean_arrival clk_fab] 0 $fabric_reset
 set resets [get_ports {core_rst_n fab_rst_n}]
-set_max_delay 7.518 -ignore_clock_latency -from $resets
+set_max_delay 40.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# The paths between the domains keep the functional mode's bound. In shift the scan muxes
+# select SCD, so their D pins carry no shift data, and the two trees are not balanced to
+# each other, which would otherwise show as hold misses on these pins.
+set first_stages [get_pins -of_objects [get_cells {
+    u_fab_rst_to_core.stage?0?_reg
+    u_core_rst_to_fab.stage?0?_reg
+    u_reqf.*.stage?0?_reg
+    u_rdf.*.stage?0?_reg
+}] -filter "direction == input && name == D"]
+set_max_delay 7.518 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# FIFO storage read in the other domain, as in the functional mode
+set request_storage {}
+foreach cell [all_registers -clock clk_core -cells] {
+    if {[string match u_reqf.* [get_full_name $cell]]} { lappend request_storage $cell }
+}
+set read_storage {}
+foreach cell [all_registers -clock clk_fab -cells] {
+    if {[string match u_rdf.* [get_full_name $cell]]} { lappend read_storage $cell }
+}
+set_max_delay 7.518 -ignore_clock_latency -from $request_storage -to [get_clocks clk_fab]
+set_false_path -hold -from $request_storage -to [get_clocks clk_fab]
+set_max_delay 7.518 -ignore_clock_latency -from $read_storage -to [get_clocks clk_core]
+set_false_path -hold -from $read_storage -to [get_clocks clk_core]

@@ -11,10 +11,7 @@ set_dont_use [dont_use_list]
 set block [ord::get_db_block]
 set reports $out/reports
 
-# Time on extracted parasitics. The rules hold one process model, so both corners read the same file.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $out/5_2_route.spef
+# Time on the parasitics extracted from this database, both corners from the one process model
 foreach corner {slow fast} {
     read_spef -corner $corner $out/5_2_route.spef
 }
@@ -26,6 +23,34 @@ set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Split each clock buffer that drives more than 8 pins into two buffers of the same cell,
+# because the kit's fanout limit of 8 binds clock nets too and the tree builder left a few
+# gated branches at 16
+set split_nets {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+    set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+        $load disconnect
+        $load connect $twin_net
+    }
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    lappend split_nets $net $twin_net [[$inst findITerm A] getNet]
+    puts "eco: [$inst getName] split, [llength $loads] loads"
+}
+global_connect
 
 # Repair slew, capacitance, setup, then hold with the test controls free, on the routed wires
 global_route -start_incremental
@@ -56,6 +81,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
     }
 }
+foreach net $split_nets { dict set touched $net 1 }
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -107,10 +107,12 @@ $(FLOW_OUT)/5_2_route.odb: $(STAMPS)/detailed_route.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/detailed_route.log flow/detailed_route.tcl
 
 # Repair on extracted parasitics, routing the touched nets again
-$(STAMPS)/eco.sum: flow/eco.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_2_route.odb FORCE
+$(STAMPS)/eco.sum: flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_2_route.odb FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_3_eco.odb: $(STAMPS)/eco.sum
+	$(FLOW_ENV) EXTRACT_DB=$(FLOW_OUT)/5_2_route.odb EXTRACT_SPEF=$(FLOW_OUT)/5_2_route.spef \
+		$(OPENROAD) -log $(FLOW_OUT)/logs/extract_route.log flow/extract.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/eco.log flow/eco.tcl
 
 # Final database, DEF, netlist and extracted timing
