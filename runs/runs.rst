@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something is listed here, in order, with a record of its own where it changed the design or the flow. Slack is setup slack at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty, with ideal clocks until the clock tree is built. Area is the standard cells and macros of the placed database. Hold, overflow and DRC count are given once the stages that produce them have run.
+Every run of the flow that decided something is listed here, in order, with a record of its own where it changed the design or the flow. Slack is setup slack at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty, with ideal clocks until the clock tree is built. Area is the standard cells and macros of the placed database. Hold, overflow and DRC count are given once the stages that produce them have run. From run 14 on, slack and hold are the sign-off command's figures on the extracted layout, worst over modes and corners, and TNS is its total over the missing endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,33 @@ Every run of the flow that decided something is listed here, in order, with a re
    * - 13
      - 89a5844
      - global route, 140 um row channels
-     - -0.188
+     - -0.425 after repair
      - 
      - 
-     - 
+     - -0.107 fast
      - 0
-     - 
+     - not run
      - 119,121 instances after placement
+   * - 14
+     - 89a5844
+     - detailed route, extracted (trial sign-off)
+     - -2.181
+     - 
+     - 
+     - -0.028 fast
+     - 0
+     - 0 router, 0 main deck
+     - 59.5% of the core
+   * - 15
+     - 89a5844, flow 48432be
+     - ECO, final (sign-off of record)
+     - -1.454
+     - 
+     - -118.6
+     - -0.0003 shift, fast
+     - 0
+     - 0 router, @DRC@
+     - @AREA@
 
 Cells are counted without buffers and ties, as the size check counts them. The records:
 
@@ -155,5 +175,8 @@ Cells are counted without buffers and ties, as the size check counts them. The r
 - :doc:`run07_area_mapping`: area against delay mapping in synthesis.
 - :doc:`run08_starting_utilization`: the core sized for 52% at the start, and the scan enable tree.
 - :doc:`run10_clock_tree`: the SRAM clocks, the read register enable and the tree depth (runs 10 to 12).
+- :doc:`run13_row_channels`: the congested row SRAM channels and the routing adjustments.
+- :doc:`run14_routed`: the first routed design, its trial sign-off, and the ECO stage.
+- :doc:`run15_signoff`: the full sign-off of record and the own checks.
 
-``run09_place_worst.txt`` lists the worst paths of run 9, and ``place.png`` is its layout.
+``run09_place_worst.txt`` lists the worst paths of run 9 and ``place.png`` is its layout. ``run15_worst_paths.txt``, ``run15_clock_tree.txt`` and ``run15_own_checks.txt`` are excerpts of the reports of run 15, ``final.png`` is its layout, and ``own_check_faults.txt`` shows each physical check failing on a damaged database.

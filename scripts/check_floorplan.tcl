@@ -223,13 +223,14 @@ proc reaches_port {net port} {
     return 0
 }
 
-# Follow a net back through repair buffers to the net that the logic drives
+# Follow a net back through repair buffers and hold delay cells to the net that the logic drives
 proc source_net {net} {
     for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
         set next ""
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set cell [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal] && ([string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell])} {
                 set next [[$inst findITerm A] getNet]
             }
         }
