@@ -61,9 +61,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -skip_buffer_removal -match_cell_footprint
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Legalize the new cells around the old ones, which stay where they are
+# Legalize the new and resized cells around the others, which stay where they are
 foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
+    set name [$inst getName]
+    if {![dict exists $places $name] || [[$inst getMaster] isBlock]} continue
+    if {[lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -96,13 +98,16 @@ detailed_route \
     -or_seed 42 \
     -verbose 1
 
-# Protect the long nets that routing left over the antenna ratio, and route their diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-detailed_route \
-    -output_drc $reports/eco_antenna_violations.rpt \
-    -droute_end_iter 64 \
-    -or_seed 42 \
-    -verbose 1
+# Protect the long nets that routing left over the antenna ratio, and route their diodes,
+# for up to three rounds, because the rerouted nets can break the ratio again
+for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30]} break
+    detailed_route \
+        -output_drc $reports/eco_antenna_violations.rpt \
+        -droute_end_iter 64 \
+        -or_seed 42 \
+        -verbose 1
+}
 check_antennas -report_file $reports/eco_antennas.rpt
 
 # Fill and connect the supplies again
