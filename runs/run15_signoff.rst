@@ -17,7 +17,22 @@ The ECO's repair had estimated +0.020 ns. The new worst paths start at the overl
 Sign-off
 --------
 
-@SIGNOFF@
+The run's verdict is not known: the run had reported every check but drc, whose extra rules were still running when this record was written, so no report.json, verdict or runs/signoff.csv exists for it. Every other check produced its report. These passed: ``lock``, ``design``, ``size``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``grid``, ``macros``, ``routing``, ``power``, ``ir``, ``corners``, ``parasitics``, ``sdc``, ``constrained`` and ``exceptions``. ``rebuilt`` and ``frozen`` had nothing to judge. The misses, each in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  placement    legal: 5 overlaps and 1 cell off its row, left by the ECO
+   FAIL  antenna      nets: 2 nets, ratios 587.23 and 216.03 on Metal3 (at most 200)
+   FAIL  electrical   slew/func/slow_1p08V_125C: 75 pins over, worst row2.wdata[17]_reg/D 4.547 ns
+                      capacitance/func/slow_1p08V_125C: 106 pins over, worst 430.3 fF (at most 300)
+   FAIL  slack        setup/func/slow_1p08V_125C: -1.4538 ns, 129 of 32199 endpoints, 118.6 ns in all
+                      hold/shift/fast_1p32V_m40C: -0.000288 ns, scan_in[10] to u_ovl.pix_data[32]_reg/SCD
+   FAIL  clocks       slew/func/typ_1p20V_25C: 425.93 ps (at most 150), 88 of 15796 pins
+   FAIL  lvs          shorts: 3, at the overlapping cells
+   drc (not ended; read from its marker files): 19 markers so far, M1.a 2 and M1.b 7 of the
+                      main deck and M1.c1 10 of the extra rules, all at the overlapping cells
+
+Against the trial run on the database before the ECO, the recovery misses in shift, the functional hold misses, the clock fanout misses and 59 of the 61 antenna nets are gone, and the setup miss fell from -2.181 to -1.454 ns. IR drop is 0.38% on VDD and 0.41% on VSS with every TopMetal2 pin as an ideal source.
 
 The own checks, on the same database (``run15_own_checks.txt``, ``run15_clock_tree.txt``):
 

@@ -165,8 +165,8 @@ Every run of the flow that decided something is listed here, in order, with a re
      - -118.6
      - -0.0003 shift, fast
      - 0
-     - 0 router, @DRC@
-     - @AREA@
+     - 0 router, 19 deck markers at overlaps (deck unfinished)
+     - 2.09 mm2 of cells, 59.5% of the core
 
 Cells are counted without buffers and ties, as the size check counts them. The records:
 

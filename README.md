@@ -2,37 +2,53 @@
 
 `vdec` rebuilds VC-1 macroblocks for a media player SoC. The codec DSP on its west side sends picture settings, bitplanes, macroblock headers with motion vectors and dequantized coefficients. The block fetches reference samples over a 128-bit AXI4 read port, interpolates the prediction, runs the inverse transform, smooths intra block edges, and sends clamped samples to the loop filter on its east side. It is built flat on IHP SG13G2 at 118.8 MHz with a yield-approved cell list and eight single-port SRAMs.
 
-![Placed design](runs/place.png)
+![Routed design](runs/final.png)
 
-The picture shows the placed design of run 9 (`make place`, then `make picture`): the window SRAMs along the north edge with the AXI pins between them, the row SRAMs in the south-east corner and the plane SRAMs along the south edge.
+The picture shows the routed design of run 15 (`make final`, then `make picture`): the window SRAMs along the north edge with the AXI pins between them, the row SRAMs in the south-east corner with their 140 um channels, and the plane SRAMs along the south edge.
 
 ## Targets and results
 
-The design has reached placement. The clock trees, routing and sign-off are not built yet, so nothing here is signed off.
+The design is routed, and a full `signoff run` of it (run 15) reported every check except `drc`, whose extra rules were still running when these figures were written, so the run has no verdict yet. It is **not signed off**. Every miss seen stands in [signoff/pending](signoff/pending) with its figure.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput, worst-case 1080p stream | 448 cycles a macroblock or fewer | 253 | bench `workload`, `make bench` |
-| Core clock, setup at the slow corner with 5% OCV | 8.417 ns, trial target WNS -0.42 ns at placement | WNS -0.207 ns, ideal clocks | run 9 |
-| Fabric clock, setup at the slow corner with 5% OCV | 7.518 ns, trial target WNS -0.38 ns at placement | WNS +1.044 ns, ideal clocks | run 9 |
-| Cells, buffers and ties aside | about 32,000, locked ceiling 64,000 (96,000 in synthesis) | 94,080 by signoff's `size` check (PASS, at most 96,000); 119,647 instances after placement | run 9, `signoff run --only size` |
-| Outline | 3:2, long sides north and south | 2,739.36 x 1,829.52 um core (1.497) | run 9 |
-| Starting utilization | 52% | 51.9% at the start, 55.6% after placement repair | run 9 |
-| Scan | full scan, 16 chains, one clock domain each | 15,804 flops in 16 chains (14 on clk_core, 2 on clk_fab) | run 9 |
-| Bench, mutants | all runs pass, mutant bars | 11 of 11 runs, 29 of 30 and 19 of 20 mutants caught | `make bench` |
-| Hold, insertion delay and skew, hold-buffer area, IR drop, DRC, LVS, cell-list check | the specification's targets (doc/spec.rst) | not run yet | |
+| Throughput, worst-case 1080p stream | 448 cycles a macroblock or fewer | 253 | bench `workload`, sign-off `bench` and `goals` |
+| Core clock setup, slow corner, 5% OCV | met at 8.417 ns | **-1.454 ns**, 129 of 32,199 endpoints (TNS -118.6 ns) | sign-off `slack` |
+| Fabric clock setup, slow corner, 5% OCV | met at 7.518 ns | +0.517 ns | `flow/final.tcl` on its extraction |
+| Hold, fast corner | met | met in `func`; **-0.0003 ns** at one endpoint in `shift` | sign-off `slack` |
+| Core insertion delay and skew, every flop and SRAM clock pin | at most 2.7 ns and 0.6 ns | 2.404 ns and 0.567 ns (late, slow corner, 5% derate, extracted) | `scripts/check_clock_tree.tcl` |
+| SRAM clock ahead of its interface registers | 0 to 0.25 ns | 0.083 to **0.268 ns** (`row0` over) | `scripts/check_clock_tree.tcl` |
+| Hold buffers | under 8% of cell area | 1.01% (1,294 cells, SRAM delay cells included) | `scripts/check_hold_cells.tcl` |
+| Cell list | zero instances outside the approved list | 0, and no drive-16 cell off the clock tree | `scripts/check_cells.tcl` |
+| Outline | 3:2, long sides north and south | core 2,736.0 x 1,825.7 um (1.499), die 2,756.2 x 1,848.4 um | `scripts/check_floorplan.tcl` |
+| Starting utilization | 52% | 51.9% at the start, 59.5% final | `scripts/check_floorplan.tcl` |
+| Static IR drop | 3% per rail | 0.38% on VDD, 0.41% on VSS, every TopMetal2 pin an ideal source | sign-off `ir` |
+| Layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required | sign-off `routing`, `scripts/check_floorplan.tcl` |
+| Cells, buffers and ties aside | about 32,000 (locked ceiling 64,000, 96,000 in synthesis) | 94,080, about three times the plan | sign-off `size` |
+| Scan | full scan, 16 chains, one clock each | 15,796 flops in 16 chains, 3,072 bits shifted through with no mismatch | `scripts/scan_shift_sim.sh` |
+| Four-state reset | no control output unknown after reset | none, on the synthesized and the final netlist | `scripts/reset_x_sim.sh` |
+| DRC | no marker | **19 markers** so far (M1.a, M1.b, M1.c1), all at the cells that the ECO left overlapping; three extra-rule decks unfinished | sign-off `drc` |
+| LVS | clean | **3 shorts**, at cells that the ECO left overlapping | sign-off `lvs` |
+| Antennas | none | **2 nets** | sign-off `antenna` |
+| Routing | no violation, open or short | none | sign-off `routing` |
+| Slew, capacitance, fanout | Liberty and SDC limits | **75 slew and 106 capacitance misses** at the slow corner; clock pin slew **426 ps** at 88 pins (limit 150) | sign-off `electrical`, `clocks` |
+| Bench, coverage, mutants, gate-level, equivalence | sign-off bars | 12 of 12 runs; 99.8% of lines, 99.7% of branches; 29 of 30 and 19 of 20 mutants; gate-level and equivalence pass | sign-off |
 
-The figures come from commit 973e91b (RTL unchanged since 70e5b75). The runs are recorded in [runs/runs.rst](runs/runs.rst).
+The figures come from commit 48432be, built by `make signoff` into `build/` (run 15 in [runs/runs.rst](runs/runs.rst)). The RTL is frozen from commit 89a5844.
 
 ## What is closed and what is open
 
-Closed: the specification with the interface, arithmetic and unit chapters (doc/), the bit-exact reference model and its generated cases, the RTL of all six units and the eight SRAM wrappers, the top-level testbench with eleven runs, constraints for both modes, and the flow through placement with scan stitching and the floorplan check. signoff's `lock`, `design`, `bench` and `mutants` checks pass, and its early run on the globally placed database passes `sdc`, `constrained` and `exceptions`.
+Closed: the specification, the reference model and its cases, the RTL (frozen from 89a5844), the testbench with twelve runs and its coverage, constraints for both modes, and the flow from synthesis through the clock trees, global and detailed routing, an ECO stage on the routed database, GDS and the hand-off views. The full `signoff run` passes `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `grid`, `macros`, `routing`, `power`, `ir`, `corners`, `parasitics`, `sdc`, `constrained` and `exceptions`. Its `drc` check had not finished. The own checks for the cell list, hold-buffer area, insertion delay and skew, utilization and outline, scan chains and four-state reset pass.
 
-Open:
+Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- The design is about three times the planned cell count (see runs/run01_first_synthesis.rst). It is within the locked ceiling.
-- Clock trees, hold repair, routing, GDS, the full `signoff run` and the project's own checks (cell list, insertion delay and skew, hold-buffer area, four-state reset simulation, scan shift simulation) are the next stage of work.
-- Two mutants survive. One changes a bit of the bicubic 2-D sum that only negative sums set, where the result clips to 0 either way. The other only adds a bubble to `cmd_ready` while the intake waits inside a packet, which no port behaviour in the specification bounds.
+- Setup, slew and capacitance after routing (-1.454 ns). The ECO repaired setup to +0.020 ns on its estimate, but the nets that it routed again came out longer, most of them in the overlap unit near the row SRAMs (runs/run14_routed.rst, runs/run15_signoff.rst). A second round of repair on the final extraction is the next step.
+- The ECO kept resized cells fixed while it legalized, which left five overlaps, the three LVS shorts, every DRC marker found so far and one cell in an SRAM halo. The ECO script has been changed to free resized cells, and the antenna round now repeats up to three times (after the run of record, so not yet measured).
+- Clock pin slew at 88 sinks of one gated leaf whose buffer stands across the `row2` SRAM from its registers, and `row0` clocked 18 ps more ahead of its interface registers than the plan allows.
+- One shift-mode hold miss of 0.3 ps from `scan_in[10]`.
+- The design is about three times the planned cell count, within the locked ceiling (runs/run01_first_synthesis.rst).
+- Two mutants survive, described in doc/verification.rst.
+- The IR figure feeds every TopMetal2 pin as an ideal source, because the SoC's bump plan is not known, so it understates the drop.
 
 ## Building and testing
 
@@ -40,23 +56,36 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-tests, signoff's `lock`, `design`, `bench` and `mutants` checks, synthesis, floorplan and global placement with the floorplan check, and signoff's early run on the globally placed database. It takes about 30 minutes on 8 threads.
+It runs the model's self-tests, signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and global placement with the floorplan check, and signoff's early run on the globally placed database. It took 34 minutes on 8 threads on a loaded machine.
 
-Other targets: `make cases` regenerates the bench cases from the model, `make setup synth floorplan global_place place` runs the flow stage by stage into `build/vdec/`, and `make check-floorplan` checks a placed database. doc/flow.rst describes every stage.
+`make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/vdec.toml` in full into `build/signoff/vdec/` and then the project's own checks (`make own-checks`). Run 15 was built with the same make targets stage by stage, in about four hours of stage time on this machine; `make signoff` itself has not yet been run from a clean checkout in one go. `make cases` regenerates the bench cases from the model, the flow runs stage by stage (`make synth floorplan global_place place cts global_route detailed_route eco final gds views`), and doc/flow.rst describes every stage and check.
 
-The project needs these installed tools: `signoff` (the machine's sign-off command, which is the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout's Python module for the layout picture, Python 3.11 and GNU make, and the IHP SG13G2 kit under `$PDK_ROOT`. The build folder `build/` may be a link to a folder elsewhere.
+The project needs these installed tools: `signoff` (the machine's sign-off command, which is the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout and its Python module (`$PYTHON_EXE`), Python 3.11 and GNU make, and the IHP SG13G2 kit under `$PDK_ROOT`. The build folder `build/` may be a link to a folder elsewhere.
+
+## Hand-off
+
+| View | File |
+|---|---|
+| GDS | `build/vdec/final.gds` (`make gds`) |
+| Netlist | `build/vdec/views/vdec.v`, with supplies `vdec_pg.v` (`make views`) |
+| Abstract | `build/vdec/views/vdec.lef` |
+| Timing models | `build/vdec/views/vdec_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` |
+| Parasitics | `build/vdec/views/vdec_*.spef` |
+| Constraints | `build/vdec/views/vdec.sdc`; sources `constraints/vdec_func.sdc`, `constraints/vdec_shift.sdc` |
+| Pin order | `constraints/vdec.pins` |
+| Cell-list report | `build/vdec/reports/check_cells.txt` (`make check-cells`) |
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module a file |
-| tb/ | Top-level testbench and AXI memory model |
+| tb/ | Top-level testbench, AXI memory model, scan shift and four-state reset benches |
 | model/ | Bit-exact reference model and the case generator |
 | tests/cases/ | Bench cases written by model/gen_cases.py |
 | constraints/ | SDC of the functional and shift modes, pin order |
-| flow/ | Yosys and OpenROAD scripts, one a stage, and their make rules |
-| scripts/ | Floorplan and scan check, layout picture |
-| signoff/ | signoff configuration and the locked limits |
-| doc/ | Specification, interface, design review, floorplan and flow |
-| runs/ | Run table, run records and the layout picture |
+| flow/ | Yosys and OpenROAD scripts, one a stage, GDS streaming, views and their make rules |
+| scripts/ | Own checks: floorplan and scan, cell list, clock tree, hold cells, scan shift and reset simulations, layout picture |
+| signoff/ | signoff configuration, the locked limits, coverage exclusions and the pending list |
+| doc/ | Specification, interface, design review, verification, floorplan and flow |
+| runs/ | Run table, run records, report excerpts and the layout picture |
