@@ -49,7 +49,7 @@ own-checks: final
 # full build to GDS and hand-off views, then sign-off and the own checks
 signoff: final gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out build/signoff/vdec || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --record --out build/signoff/vdec || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
