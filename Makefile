@@ -32,9 +32,10 @@ early: global_place
 # everything CI runs
 ci: model-test bench ci-flow early
 
-# layout picture of the routed design for the README
+# layout pictures of the routed design for the README: the block, and a window at the row2
+# SRAM's west end (um)
 picture: final
-	$(PYTHON_EXE) scripts/layout_picture.py build/vdec/final.def runs/final.png
+	$(PYTHON_EXE) scripts/layout_picture.py build/vdec/final.def runs/final.png runs/final_zoom.png 1930,620,2110,740
 
 # the project's own checks on the final design, each run even when an earlier one fails
 own-checks: final

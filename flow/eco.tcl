@@ -1,10 +1,13 @@
-# Timing repair on the routed database
+# Timing repair on a routed database: ECO_IN (5_2_route by default) with its extracted
+# parasitics ECO_IN.spef, written as ECO_OUT (5_3_eco by default)
 source flow/settings.tcl
 source flow/corners.tcl
 
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
 read_corners {slow fast}
-read_db $out/5_2_route.odb
-read_sdc $out/5_2_route.sdc
+read_db $out/$eco_in.odb
+read_sdc $out/$eco_in.sdc
 routing_setup
 clock_wires
 set_dont_use [dont_use_list]
@@ -12,10 +15,13 @@ set block [ord::get_db_block]
 set reports $out/reports
 
 # Time on the parasitics extracted from this database, both corners from the one process model
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/5_2_route.spef
+proc read_extracted {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::out/$::eco_in.spef
+    }
 }
-report_corners "eco before repair"
+read_extracted
+report_corners "$eco_out before repair"
 
 # Note where every cell stands, to find the nets that repair touches
 remove_fillers
@@ -23,6 +29,9 @@ set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Track every change from here on for the incremental global route
+global_route -start_incremental
 
 # Split each clock buffer that drives more than 8 pins into two buffers of the same cell,
 # because the kit's fanout limit of 8 binds clock nets too and the tree builder left a few
@@ -52,14 +61,133 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# Delay each SRAM clock by a buffer in front of its pin while it leads its earliest interface
+# register by more than 0.22 ns, for the limit of 0.25 ns (run 15, routed: row0 led by 0.268).
+# Interface registers drive the macro's inputs or take its read data, found by timing arcs.
+proc slow_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { error "eco: no clock arrival at [get_full_name $pin]" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+proc pin_named {inst name} {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_name $pin] eq $name} { return $pin }
+    }
+    error "eco: no pin $name on [get_full_name $inst]"
+}
+proc sram_lead {sram} {
+    set cell [get_cells [$sram getName]]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && [get_name $pin] ne "A_CLK"} { lappend inputs $pin }
+        if {$direction eq "output"} { lappend outputs $pin }
+    }
+    set clocks [dict create]
+    foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+        if {[$pin is_top_level_port]} continue
+        set inst [$pin instance]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq $sram || [$db_inst findITerm CLK] eq "NULL"} continue
+        dict set clocks [pin_named $inst CLK] 1
+    }
+    if {![dict size $clocks]} { error "eco: [$sram getName] has no interface registers" }
+    sta::worst_slack -max
+    set first [tcl::mathfunc::min {*}[lmap pin [dict keys $clocks] { slow_arrival $pin }]]
+    return [expr {$first - [slow_arrival [pin_named $cell A_CLK]]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set srams [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+    for {set step 0} {$step < 2} {incr step} {
+        set lead [sram_lead $sram]
+        puts [format "eco: %s leads its earliest interface register by %.3f ns" [$sram getName] $lead]
+        if {$lead <= 0.22} break
+        set pin [$sram findITerm A_CLK]
+        set clock_net [$pin getNet]
+        set name "clkdelay_[string map {. _} [$sram getName]]_$step"
+        set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_2] $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        $pin disconnect
+        $pin connect $net
+        [$buffer findITerm X] connect $net
+        # Stand it outside the halo, beyond the macro edge nearest the pin
+        lassign [$pin getAvgXY] ok x y
+        set box [$sram getBBox]
+        set gap [expr {round(($::halo + 5) * $dbu)}]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend split_nets $clock_net $net
+    }
+}
+
+# Take the antenna diodes off before repair. Repair buffers a net's loads but leaves its diode
+# on the driver's side, so the driver kept the whole wire to a diode at the far end (run 15:
+# a drive-1 flop on 0.24 pF). The antenna rounds after routing put back the diodes that the
+# new wires need.
+set diode_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend diode_nets $net }
+    }
+    odb::dbInst_destroy $inst
+}
+puts "eco: [llength $diode_nets] antenna diodes taken off"
+
+# Move each leaf clock buffer that stands more than 100 um from the centre of its sinks to that
+# centre; the legalizer then places it among them (run 15: a leaf across the row2 SRAM from its
+# registers gave 426 ps of clock slew)
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    if {![llength $sinks]} continue
+    set leaf 1
+    set sx 0
+    set sy 0
+    foreach sink $sinks {
+        if {[string match clkbuf_* [[$sink getInst] getName]]} { set leaf 0 }
+        lassign [$sink getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    if {!$leaf} continue
+    set cx [expr {$sx / [llength $sinks]}]
+    set cy [expr {$sy / [llength $sinks]}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance <= 100} continue
+    $inst setLocation $cx $cy
+    puts [format "eco: %s moved %.0f um to the centre of its %d sinks" [$inst getName] $distance [llength $sinks]]
+}
+
+# Estimate every net from placement, then read the extracted parasitics again over them, so
+# that repair sees the routed wires and estimates from placement the nets that it changes,
+# instead of leaving them without wires (EST-0027, wire load models). The estimate comes after
+# the edits above, since an edit made while it is active stops repair (EST-0104).
+estimate_parasitics -placement
+read_extracted
+report_corners "$eco_out after the clock edits"
+
 # Repair slew, capacitance, setup, then hold with the test controls free, on the routed wires
-global_route -start_incremental
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_buffer_removal -match_cell_footprint
 set hold_margin 0.05
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The functional constraints take scan_in off hold checks; the shift mode checks them from an
+# input delay of 0 against the same clock (run 15: scan_in[10] missed hold there by 0.3 ps)
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -skip_buffer_removal -match_cell_footprint
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_corners "$eco_out after repair, changed nets estimated from placement"
 
 # Legalize the new and resized cells around the others, which stay where they are
 foreach inst [$block getInsts] {
@@ -83,7 +211,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
     }
 }
-foreach net $split_nets { dict set touched $net 1 }
+foreach net [concat $split_nets $diode_nets] { dict set touched $net 1 }
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -93,7 +221,7 @@ global_route -end_incremental
 
 # Route the touched nets
 detailed_route \
-    -output_drc $reports/eco_violations.rpt \
+    -output_drc $reports/${eco_out}_violations.rpt \
     -droute_end_iter 64 \
     -or_seed 42 \
     -verbose 1
@@ -103,17 +231,17 @@ detailed_route \
 for {set round 0} {$round < 3} {incr round} {
     if {![repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30]} break
     detailed_route \
-        -output_drc $reports/eco_antenna_violations.rpt \
+        -output_drc $reports/${eco_out}_antenna_violations.rpt \
         -droute_end_iter 64 \
         -or_seed 42 \
         -verbose 1
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/${eco_out}_antennas.rpt
 
 # Fill and connect the supplies again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-write_db $out/5_3_eco.odb
-write_sdc $out/5_3_eco.sdc
-puts "eco: done"
+write_db $out/$eco_out.odb
+write_sdc $out/$eco_out.sdc
+puts "eco: $eco_out done"

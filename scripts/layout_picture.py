@@ -1,4 +1,5 @@
-# layout picture for the README
+# Layout pictures for the README: the whole block, and optionally a window of it
+#   layout_picture.py DEF PNG [ZOOM_PNG X1,Y1,X2,Y2]   (window in um)
 import os
 import sys
 
@@ -25,8 +26,33 @@ view.load_layout(def_path, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.zoom_fit()
 
-# write the picture
+
+def show(outlines):
+    """Routing layers, and cell outlines as frames only when asked; labels, obstructions,
+    placement blockages and the Metal1 rails hidden, so that fill cells do not cover the wires."""
+    it = view.begin_layers()
+    while not it.at_end():
+        layer = it.current()
+        label = layer.source.split(" ")[0]
+        layer.visible = True
+        if label == "OUTLINE":
+            layer.dither_pattern = 1
+            layer.visible = outlines
+        if label.endswith(".LABEL") or label.endswith(".OBS") or label in ("PLACEMENT_BLK", "Metal1", "Metal1.PIN", "Via1"):
+            layer.visible = False
+        view.set_layer_properties(it, layer)
+        it.next()
+
+
+show(False)
+view.zoom_fit()
 print("picture: writing", png_path)
-view.save_image(png_path, 1200, 800)
+view.save_image(png_path, 1500, 1000)
+
+if len(sys.argv) > 4:
+    x1, y1, x2, y2 = (float(v) for v in sys.argv[4].split(","))
+    show(True)
+    view.zoom_box(kdb.DBox(x1, y1, x2, y2))
+    print("picture: writing", sys.argv[3])
+    view.save_image(sys.argv[3], 1200, int(1200 * (y2 - y1) / (x2 - x1)))
