@@ -38,6 +38,9 @@ Stages
    * - Detailed routing
      - ``flow/detailed_route.tcl``
      - Routes up to Metal5 with a fixed seed, checks antennas on the real wires, and writes ``5_2_route.odb``.
+   * - ECO
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - Extracts ``5_2_route.spef`` in a session of its own, then repairs the routed database on those parasitics: splits clock buffers with more than 8 loads, delays an SRAM clock that leads its interface registers by more than 0.22 ns, takes the antenna diodes off, moves leaf clock buffers that stand more than 100 um from their sinks, repairs slew, capacitance, setup and hold, legalizes the new and resized cells around the others, routes the touched nets again, repeats antenna repair up to three times, fills, and writes ``5_3_eco.odb``.
    * - Final
      - ``flow/final.tcl``
      - Connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
@@ -119,6 +122,21 @@ The SRAM clock pins are taken off ``clk_core`` before the tree is built. Left on
 
 Hold is repaired with ``scan_en`` and ``test_mode`` free, so that the shift paths between neighbouring scan flops get their delays as well, and with a margin of 0.05 ns at both corners. Setup is repaired before that with the test controls held at 0, as in the functional mode.
 
+ECO on the routed database
+--------------------------
+
+The ECO repairs what the extracted parasitics show and the estimates before routing did not. Its steps, in order, each with the reason that a run gave for it:
+
+- Clock buffers that drive more than 8 pins are split into two of the same cell, half the loads each, because the kit's fanout limit binds clock nets too and the tree builder left a few gated branches at 16.
+- Each SRAM clock is measured against the earliest of its interface registers (found by timing arcs, as the clock tree check finds them). While it leads by more than 0.22 ns, a ``sg13g2_buf_2`` is put in front of its pin, outside the halo. Run 15 ended with ``row0`` 0.268 ns ahead.
+- Every antenna diode is taken off before repair. Repair buffers a net's loads but leaves its diode on the driver's side, so in run 15 a drive-1 flop kept the whole 1 mm wire to a diode beside the far load (0.24 pF). The antenna rounds after routing put back the diodes that the new wires need.
+- A leaf clock buffer more than 100 um from the centre of its sinks is moved there. In run 15 a leaf of ``u_ovl.high_gclk`` stood across the ``row2`` SRAM from its registers and gave 426 ps of clock slew.
+- Timing runs on the extracted parasitics at both corners. Every net is first estimated from placement and the extraction read over it, so that a net that repair changes is timed on a placement estimate rather than on no wire at all (EST-0027). The estimate is made after the edits above, because an edit made while it is active stops repair (EST-0104).
+- Repair then fixes slew and capacitance, setup with the test controls held, and hold with them free, ``scan_in`` included (the functional constraints take it off hold checks, the shift mode checks it).
+- Cells whose place and master did not change are locked while the legalizer places the new and resized ones, then freed. Every net on a new, resized or moved cell, every split clock net and every net that had a diode loses its wires, and the router routes them again with the same seed. Antenna repair and routing then repeat up to three times.
+
+A placement estimate cannot see that a net has to go round an SRAM, so the ECO's own figures are optimistic for such nets, and the final extraction is the one to read.
+
 Own checks
 ----------
 
@@ -170,14 +188,16 @@ The top-level Makefile includes ``flow/flow.mk``. Run the targets from the repos
      - Runs through global placement and then the floorplan check on ``3_1_global.odb``.
    * - ``make check-floorplan``
      - Runs the floorplan check on ``CHECK_DB`` (default ``build/vdec/3_place.odb``).
-   * - ``make cts``, ``make global_route``, ``make detailed_route``, ``make final``
-     - ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and ``final.odb`` with ``final.def``, ``final.v`` and ``final.spef``.
+   * - ``make cts``, ``make global_route``, ``make detailed_route``, ``make eco``, ``make final``
+     - ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_eco.odb`` and ``final.odb`` with ``final.def``, ``final.v`` and ``final.spef``.
+   * - ``make picture``
+     - ``runs/final.png`` of the routed block and ``runs/final_zoom.png``, a window at the west end of the ``row2`` SRAM.
    * - ``make gds``, ``make views``
      - ``build/vdec/final.gds`` and the hand-off views in ``build/vdec/views/``.
    * - ``make own-checks``
      - The project's own checks on the final design.
    * - ``make signoff``
-     - Everything to GDS and the views, then ``signoff run signoff/vdec.toml`` in full into ``build/signoff/vdec/``, then the own checks. It fails if either fails.
+     - Everything to GDS and the views, then ``signoff run signoff/vdec.toml --record`` in full into ``build/signoff/vdec/``, which writes its figures to ``runs/signoff.csv``, then the own checks. It fails if either fails.
    * - ``make flow-clean``
      - Removes ``build/vdec/``.
 
