@@ -167,6 +167,16 @@ Every run of the flow that decided something is listed here, in order, with a re
      - 0
      - 0 router, 19 deck markers at overlaps (deck unfinished)
      - 2.09 mm2 of cells, 59.5% of the core
+   * - 16
+     - 89a5844, flow 833ee85
+     - reworked ECO, final (sign-off of record)
+     - -0.576
+     - +0.191
+     - -28.24
+     - -0.144 fast, both modes
+     - 0
+     - 0 router; deck not ended
+     - 2.09 mm2 of cells, 59.5% of the core
 
 Cells are counted without buffers and ties, as the size check counts them. The records:
 
@@ -177,6 +187,7 @@ Cells are counted without buffers and ties, as the size check counts them. The r
 - :doc:`run10_clock_tree`: the SRAM clocks, the read register enable and the tree depth (runs 10 to 12).
 - :doc:`run13_row_channels`: the congested row SRAM channels and the routing adjustments.
 - :doc:`run14_routed`: the first routed design, its trial sign-off, and the ECO stage.
-- :doc:`run15_signoff`: the full sign-off of record and the own checks.
+- :doc:`run15_signoff`: the full sign-off of run 15 and the own checks.
+- :doc:`run16_eco`: the reworked ECO, its sign-off and own checks, and the clean-checkout rebuild.
 
-``run09_place_worst.txt`` lists the worst paths of run 9 and ``place.png`` is its layout. ``run15_worst_paths.txt``, ``run15_clock_tree.txt`` and ``run15_own_checks.txt`` are excerpts of the reports of run 15, ``final.png`` is its layout, and ``own_check_faults.txt`` shows each physical check failing on a damaged database.
+``run09_place_worst.txt`` lists the worst paths of run 9 and ``place.png`` is its layout. ``run15_worst_paths.txt``, ``run15_clock_tree.txt`` and ``run15_own_checks.txt`` are excerpts of the reports of run 15, and ``run16_worst_paths.txt``, ``run16_clock_tree.txt``, ``run16_own_checks.txt`` and ``run16_signoff.txt`` those of run 16, whose layout ``final.png`` and ``final_zoom.png`` show. ``run16_clean_rebuild.txt`` compares a clean checkout's checkpoints with the main build's, and ``own_check_faults.txt`` shows each physical check failing on a damaged database.

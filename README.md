@@ -4,51 +4,54 @@
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run 15 (`make final`, then `make picture`): the window SRAMs along the north edge with the AXI pins between them, the row SRAMs in the south-east corner with their 140 um channels, and the plane SRAMs along the south edge.
+The picture shows the routed design of run 16 (`make picture`), drawn with its routing layers and without cell outlines: the window SRAMs along the north edge with the AXI pins between them, the row SRAMs in the south-east corner with their 140 um channels, and the plane SRAMs along the south edge. [runs/final_zoom.png](runs/final_zoom.png) is a window at the west end of the `row2` SRAM, where the nets that pass the SRAM run round its end.
 
 ## Targets and results
 
-The design is routed, and a full `signoff run` of it (run 15) reported every check except `drc`, whose extra rules were still running when these figures were written, so the run has no verdict yet. It is **not signed off**. Every miss seen stands in [signoff/pending](signoff/pending) with its figure.
+The design is routed, and a full `signoff run` of it (run 16) has reported every check except `drc`, whose decks were still running when these figures were written. It is **not signed off**. Every miss seen stands in [signoff/pending](signoff/pending) with its figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput, worst-case 1080p stream | 448 cycles a macroblock or fewer | 253 | bench `workload`, sign-off `bench` and `goals` |
-| Core clock setup, slow corner, 5% OCV | met at 8.417 ns | **-1.454 ns**, 129 of 32,199 endpoints (TNS -118.6 ns) | sign-off `slack` |
-| Fabric clock setup, slow corner, 5% OCV | met at 7.518 ns | +0.517 ns | `flow/final.tcl` on its extraction |
-| Hold, fast corner | met | met in `func`; **-0.0003 ns** at one endpoint in `shift` | sign-off `slack` |
-| Core insertion delay and skew, every flop and SRAM clock pin | at most 2.7 ns and 0.6 ns | 2.404 ns and 0.567 ns (late, slow corner, 5% derate, extracted) | `scripts/check_clock_tree.tcl` |
-| SRAM clock ahead of its interface registers | 0 to 0.25 ns | 0.083 to **0.268 ns** (`row0` over) | `scripts/check_clock_tree.tcl` |
-| Hold buffers | under 8% of cell area | 1.01% (1,294 cells, SRAM delay cells included) | `scripts/check_hold_cells.tcl` |
+| Core clock setup, slow corner, 5% OCV | met at 8.417 ns | **-0.576 ns**, 116 of 32,199 endpoints (TNS -28.24 ns) | sign-off `slack` |
+| Fabric clock setup, slow corner, 5% OCV | met at 7.518 ns | +0.191 ns | sign-off's `timing/func/slow_1p08V_125C/setup.rpt` |
+| Hold, fast corner | met | **-0.144 ns** at 2 endpoints (both modes), -0.071 ns at typical | sign-off `slack` |
+| Core insertion delay and skew, every flop and SRAM clock pin | at most 2.7 ns and 0.6 ns | 2.522 ns and **0.672 ns** (late, slow corner, 5% derate, extracted) | `scripts/check_clock_tree.tcl` |
+| SRAM clock ahead of its interface registers | 0 to 0.25 ns | **-0.022** to 0.127 ns (`row0` 22 ps late) | `scripts/check_clock_tree.tcl` |
+| Hold buffers | under 8% of cell area | 1.03% (1,313 cells, SRAM delay cells included) | `scripts/check_hold_cells.tcl` |
 | Cell list | zero instances outside the approved list | 0, and no drive-16 cell off the clock tree | `scripts/check_cells.tcl` |
 | Outline | 3:2, long sides north and south | core 2,736.0 x 1,825.7 um (1.499), die 2,756.2 x 1,848.4 um | `scripts/check_floorplan.tcl` |
-| Starting utilization | 52% | 51.9% at the start, 59.5% final | `scripts/check_floorplan.tcl` |
-| Static IR drop | 3% per rail | 0.38% on VDD, 0.41% on VSS, every TopMetal2 pin an ideal source | sign-off `ir` |
+| Starting utilization | 52% | 51.9% at the start, 59.5% final, no cell in an SRAM halo | `scripts/check_floorplan.tcl` |
+| Static IR drop | 3% per rail | 0.39% on VDD, 0.41% on VSS, every TopMetal2 pin an ideal source | sign-off `ir` |
 | Layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | as required | sign-off `routing`, `scripts/check_floorplan.tcl` |
 | Cells, buffers and ties aside | about 32,000 (locked ceiling 64,000, 96,000 in synthesis) | 94,080, about three times the plan | sign-off `size` |
 | Scan | full scan, 16 chains, one clock each | 15,796 flops in 16 chains, 3,072 bits shifted through with no mismatch | `scripts/scan_shift_sim.sh` |
 | Four-state reset | no control output unknown after reset | none, on the synthesized and the final netlist | `scripts/reset_x_sim.sh` |
-| DRC | no marker | **19 markers** so far (M1.a, M1.b, M1.c1), all at the cells that the ECO left overlapping; three extra-rule decks unfinished | sign-off `drc` |
-| LVS | clean | **3 shorts**, at cells that the ECO left overlapping | sign-off `lvs` |
-| Antennas | none | **2 nets** | sign-off `antenna` |
+| DRC | no marker | **not known**: the decks had not ended | sign-off `drc` |
+| LVS | clean | clean | sign-off `lvs` |
+| Antennas | none | none | sign-off `antenna` |
+| Placement | legal | legal | sign-off `placement` |
 | Routing | no violation, open or short | none | sign-off `routing` |
-| Slew, capacitance, fanout | Liberty and SDC limits | **75 slew and 106 capacitance misses** at the slow corner; clock pin slew **426 ps** at 88 pins (limit 150) | sign-off `electrical`, `clocks` |
-| Bench, coverage, mutants, gate-level, equivalence | sign-off bars | 12 of 12 runs; 99.8% of lines, 99.7% of branches; 29 of 30 and 19 of 20 mutants; gate-level and equivalence pass | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | **80 slew and 90 capacitance misses** at the slow corner; clock pin slew **375 ps** at 11 pins (limit 150) | sign-off `electrical`, `clocks` |
+| Bench, coverage, mutants, gate-level, equivalence | sign-off bars | 12 of 12 runs; 99.8% of lines and 99.7% of branches (the coverage check of the frozen RTL; run 16 listed the same uncovered points); 29 of 30 and 19 of 20 mutants caught (2 and 2 more equivalent); gate-level and equivalence pass | sign-off |
 
-The figures come from commit 48432be, built by `make signoff` into `build/` (run 15 in [runs/runs.rst](runs/runs.rst)). The RTL is frozen from commit 89a5844.
+The figures come from commit 833ee85 (flow) with the RTL frozen from commit 89a5844: run 16 in [runs/runs.rst](runs/runs.rst), built by the make targets of `make signoff` into `build/`.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the RTL (frozen from 89a5844), the testbench with twelve runs and its coverage, constraints for both modes, and the flow from synthesis through the clock trees, global and detailed routing, an ECO stage on the routed database, GDS and the hand-off views. The full `signoff run` passes `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `grid`, `macros`, `routing`, `power`, `ir`, `corners`, `parasitics`, `sdc`, `constrained` and `exceptions`. Its `drc` check had not finished. The own checks for the cell list, hold-buffer area, insertion delay and skew, utilization and outline, scan chains and four-state reset pass.
+Closed: the specification, the reference model and its cases, the RTL (frozen from 89a5844), the testbench with twelve runs and its coverage, constraints for both modes, and the flow from synthesis through the clock trees, global and detailed routing, an ECO stage on the routed database, GDS and the hand-off views. A clean checkout rebuilt every checkpoint from synthesis to detailed routing bit for bit (runs/run16_clean_rebuild.txt). The full `signoff run` of run 16 passes `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `grid`, `macros`, `placement`, `antenna`, `routing`, `lvs`, `power`, `ir`, `corners`, `parasitics`, `sdc`, `constrained` and `exceptions`. The own checks for the cell list, hold-buffer area, utilization and outline, scan chains and four-state reset pass.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Setup, slew and capacitance after routing (-1.454 ns). The ECO repaired setup to +0.020 ns on its estimate, but the nets that it routed again came out longer, most of them in the overlap unit near the row SRAMs (runs/run14_routed.rst, runs/run15_signoff.rst). A second round of repair on the final extraction is the next step.
-- The ECO kept resized cells fixed while it legalized, which left five overlaps, the three LVS shorts, every DRC marker found so far and one cell in an SRAM halo. The ECO script has been changed to free resized cells, and the antenna round now repeats up to three times (after the run of record, so not yet measured).
-- Clock pin slew at 88 sinks of one gated leaf whose buffer stands across the `row2` SRAM from its registers, and `row0` clocked 18 ps more ahead of its interface registers than the plan allows.
-- One shift-mode hold miss of 0.3 ps from `scan_in[10]`.
+- `drc` had not ended when these figures were written, so the run has no verdict and no runs/signoff.csv. Its main deck is split and its extra rules run in parts, four at a time; two parts (the latch-up rule LU.c and the part that starts with the well rules) ran longer than 75 minutes in both runs 15 and 16.
+- Setup, slew and capacitance after routing (-0.576 ns). The misses are on nets that go round the row SRAMs, which the ECO's repair times on straight-line placement estimates (runs/run16_eco.rst). A second round of repair on the ECO's own extraction is the next step.
+- Hold (-0.144 ns at 2 endpoints) and `clk_core` skew (0.672 ns): the ECO moved 53 leaf clock buffers to their sinks, which cut the clock slew misses from 88 to 11 pins, but left a long wire above some of them. Hold repair ran before those nets were routed.
+- Clock pin slew at 11 sinks of one leaf of `u_ovl.high_gclk`, whose sinks the tree builder clustered up to 1 mm apart.
+- `row0`'s clock is 22 ps behind its earliest interface register, after the ECO's delay buffer.
 - The design is about three times the planned cell count, within the locked ceiling (runs/run01_first_synthesis.rst).
 - Two mutants survive, described in doc/verification.rst.
 - The IR figure feeds every TopMetal2 pin as an ideal source, because the SoC's bump plan is not known, so it understates the drop.
+- The hand-off Liberty models are written with the functional SDC, whose `set_driving_cell` counts the SoC's port driver into every input arc.
 
 ## Building and testing
 
@@ -58,7 +61,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-tests, signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and global placement with the floorplan check, and signoff's early run on the globally placed database. It took 34 minutes on 8 threads on a loaded machine.
 
-`make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/vdec.toml` in full into `build/signoff/vdec/` and then the project's own checks (`make own-checks`). Run 15 was built with the same make targets stage by stage, in about four hours of stage time on this machine; `make signoff` itself has not yet been run from a clean checkout in one go. `make cases` regenerates the bench cases from the model, the flow runs stage by stage (`make synth floorplan global_place place cts global_route detailed_route eco final gds views`), and doc/flow.rst describes every stage and check.
+`make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/vdec.toml --record` in full into `build/signoff/vdec/` (writing runs/signoff.csv) and then the project's own checks (`make own-checks`). Run 16 used the same make targets on run 15's routed database. A clean checkout ran `make signoff` beside it and matched every checkpoint through detailed routing bit for bit in under two hours; it was stopped in its ECO stage, so `make signoff` has not yet run to its end in one go. `make cases` regenerates the bench cases from the model, the flow runs stage by stage (`make synth floorplan global_place place cts global_route detailed_route eco final gds views`), and doc/flow.rst describes every stage and check.
 
 The project needs these installed tools: `signoff` (the machine's sign-off command, which is the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout and its Python module (`$PYTHON_EXE`), Python 3.11 and GNU make, and the IHP SG13G2 kit under `$PDK_ROOT`. The build folder `build/` may be a link to a folder elsewhere.
 
