@@ -135,7 +135,7 @@ The ECO repairs what the extracted parasitics show and the estimates before rout
 - Repair then fixes slew and capacitance, setup with the test controls held, and hold with them free, ``scan_in`` included (the functional constraints take it off hold checks, the shift mode checks it).
 - Cells whose place and master did not change are locked while the legalizer places the new and resized ones, then freed. Every net on a new, resized or moved cell, every split clock net and every net that had a diode loses its wires, and the router routes them again with the same seed. Antenna repair and routing then repeat up to three times.
 
-A placement estimate cannot see that a net has to go round an SRAM, so the ECO's own figures are optimistic for such nets, and the final extraction is the one to read.
+A placement estimate cannot see that a net has to go round an SRAM, so the ECO's own figures are optimistic for such nets, and the final extraction is the one to read. ``flow/eco.tcl`` reads ``ECO_IN`` and ``ECO_OUT`` (defaults ``5_2_route`` and ``5_3_eco``), so that a second round can repair on the first round's extraction (``flow/extract.tcl`` with ``EXTRACT_DB`` and ``EXTRACT_SPEF``, then ``ECO_IN=5_3_eco ECO_OUT=5_4_eco``). The make rules run one round; run 17 tried the second by hand.
 
 Own checks
 ----------
