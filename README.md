@@ -27,7 +27,7 @@ The design is routed, and a full `signoff run` of it (run 16) has reported every
 | Cells, buffers and ties aside | about 32,000 (locked ceiling 64,000, 96,000 in synthesis) | 94,080, about three times the plan | sign-off `size` |
 | Scan | full scan, 16 chains, one clock each | 15,796 flops in 16 chains, 3,072 bits shifted through with no mismatch | `scripts/scan_shift_sim.sh` |
 | Four-state reset | no control output unknown after reset | none, on the synthesized and the final netlist | `scripts/reset_x_sim.sh` |
-| DRC | no marker | **not known**: the decks had not ended | sign-off `drc` |
+| DRC | no marker | **not known**: 0 markers in every deck that ended (the main deck's three parts and five of the six extra-rule parts); extra-rule part 0 (181 rules from NW.a on) was still running after 104 minutes | sign-off `drc`, its marker files |
 | LVS | clean | clean | sign-off `lvs` |
 | Antennas | none | none | sign-off `antenna` |
 | Placement | legal | legal | sign-off `placement` |
@@ -43,7 +43,7 @@ Closed: the specification, the reference model and its cases, the RTL (frozen fr
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- `drc` had not ended when these figures were written, so the run has no verdict and no runs/signoff.csv. Its main deck is split and its extra rules run in parts, four at a time; two parts (the latch-up rule LU.c and the part that starts with the well rules) ran longer than 75 minutes in both runs 15 and 16.
+- `drc` had not ended when these figures were written, so the run has no verdict and no runs/signoff.csv. The sign-off runs its decks in nine parts, four at a time, on a layout this large. Eight parts ended with no marker; the latch-up part (LU.c) took 85 minutes, and the part with the well rules had run 104 minutes without ending.
 - Setup, slew and capacitance after routing (-0.576 ns). The misses are on nets that go round the row SRAMs, which the ECO's repair times on straight-line placement estimates (runs/run16_eco.rst). A second round of repair on the ECO's own extraction is the next step.
 - Hold (-0.144 ns at 2 endpoints) and `clk_core` skew (0.672 ns): the ECO moved 53 leaf clock buffers to their sinks, which cut the clock slew misses from 88 to 11 pins, but left a long wire above some of them. Hold repair ran before those nets were routed.
 - Clock pin slew at 11 sinks of one leaf of `u_ovl.high_gclk`, whose sinks the tree builder clustered up to 1 mm apart.
