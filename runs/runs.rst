@@ -177,6 +177,18 @@ Every run of the flow that decided something is listed here, in order, with a re
      - 0
      - 0 router; deck not ended
      - 2.09 mm2 of cells, 59.5% of the core
+   * - 17
+     - 89a5844, flow 833ee85 by hand
+     - second ECO round on run 16 (flow's extraction, no sign-off)
+     - -0.611
+     - 
+     - 
+     - +0.044 fast
+     - 0
+     - 0 router
+     - 
+
+Run 17 ran ``flow/extract.tcl`` and ``flow/eco.tcl`` with ``ECO_IN=5_3_eco ECO_OUT=5_4_eco`` on run 16's ECO database, and ``flow/final.tcl`` on the result, into a build folder of its own. Its repair estimated +0.036 ns of setup and +0.05 ns of hold; the final extraction read -0.611 ns of setup (run 16 read -0.375 ns on the same extraction rules) and +0.044 ns of hold at the fast corner (run 16: -0.182 ns). The second round mends hold but not setup, so it is not in the make rules.
 
 Cells are counted without buffers and ties, as the size check counts them. The records:
 

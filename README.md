@@ -44,7 +44,7 @@ Closed: the specification, the reference model and its cases, the RTL (frozen fr
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
 - `drc` had not ended when these figures were written, so the run has no verdict and no runs/signoff.csv. The sign-off runs its decks in nine parts, four at a time, on a layout this large. Eight parts ended with no marker; the latch-up part (LU.c) took 85 minutes, and the part with the well rules had run 104 minutes without ending.
-- Setup, slew and capacitance after routing (-0.576 ns). The misses are on nets that go round the row SRAMs, which the ECO's repair times on straight-line placement estimates (runs/run16_eco.rst). A second round of repair on the ECO's own extraction is the next step.
+- Setup, slew and capacitance after routing (-0.576 ns). The misses are on nets that go round the row SRAMs, which the ECO's repair times on straight-line placement estimates (runs/run16_eco.rst). A second round of repair on the ECO's own extraction, run by hand (run 17), mended hold (+0.044 ns at the fast corner) but read -0.611 ns of setup on the flow's extraction, so it is not in the make rules; repair that sees the routes round the SRAMs, or write registers on the logic's side of `row2`, is still to be found.
 - Hold (-0.144 ns at 2 endpoints) and `clk_core` skew (0.672 ns): the ECO moved 53 leaf clock buffers to their sinks, which cut the clock slew misses from 88 to 11 pins, but left a long wire above some of them. Hold repair ran before those nets were routed.
 - Clock pin slew at 11 sinks of one leaf of `u_ovl.high_gclk`, whose sinks the tree builder clustered up to 1 mm apart.
 - `row0`'s clock is 22 ps behind its earliest interface register, after the ECO's delay buffer.
