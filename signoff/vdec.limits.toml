@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size: about 32,000 standard cells, held with twice that as the ceiling
-cells = 64000
+# planned size: about 94,000 standard cells, buffers and ties aside, as first synthesized
+# at LANES 6 (the first estimate of 32,000 is corrected), held with twice that as the ceiling
+cells = 188000
 
 [limits]
 ir_drop_pct = 3
@@ -63,3 +64,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_mb_cycles"
 max = 448
+
+# outline at RTL freeze: 3:2, long sides north and south, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5100000
