@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CFG := signoff/vdec.toml
+THREADS ?= 4
 
 .PHONY: all cases model-test bench early ci picture own-checks signoff clean
 
@@ -50,7 +51,7 @@ own-checks: final
 # full build to GDS and hand-off views, then sign-off and the own checks
 signoff: final gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --record --out build/signoff/vdec || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS) --record --out build/signoff/vdec || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -96,7 +96,9 @@ foreach cell [all_registers -clock clk_fab -cells] {
 
 # Each FIFO's storage is written in one domain and read in the other through a mux that the
 # synchronized pointer qualifies, so its data paths get the same bound as the pointers.
-set_max_delay 7.518 -ignore_clock_latency -from $request_storage -to [get_clocks clk_fab]
-set_false_path -hold -from $request_storage -to [get_clocks clk_fab]
-set_max_delay 7.518 -ignore_clock_latency -from $read_storage -to [get_clocks clk_core]
-set_false_path -hold -from $read_storage -to [get_clocks clk_core]
+# The bound ends at the other domain's registers: a scan chain can end on a storage
+# register, and its path to scan_out keeps the scan port's own budget.
+set_max_delay 7.518 -ignore_clock_latency -from $request_storage -to [all_registers -clock clk_fab]
+set_false_path -hold -from $request_storage -to [all_registers -clock clk_fab]
+set_max_delay 7.518 -ignore_clock_latency -from $read_storage -to [all_registers -clock clk_core]
+set_false_path -hold -from $read_storage -to [all_registers -clock clk_core]

@@ -76,7 +76,9 @@ set first_stages [get_pins -of_objects [get_cells {
 set_max_delay 7.518 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
-# FIFO storage read in the other domain, as in the functional mode
+# FIFO storage read in the other domain, as in the functional mode. The bound ends at the
+# other domain's registers, because a chain that ends on a storage register shifts out
+# through scan_out against its 16 ns budget.
 set request_storage {}
 foreach cell [all_registers -clock clk_core -cells] {
     if {[string match u_reqf.* [get_full_name $cell]]} { lappend request_storage $cell }
@@ -85,7 +87,7 @@ set read_storage {}
 foreach cell [all_registers -clock clk_fab -cells] {
     if {[string match u_rdf.* [get_full_name $cell]]} { lappend read_storage $cell }
 }
-set_max_delay 7.518 -ignore_clock_latency -from $request_storage -to [get_clocks clk_fab]
-set_false_path -hold -from $request_storage -to [get_clocks clk_fab]
-set_max_delay 7.518 -ignore_clock_latency -from $read_storage -to [get_clocks clk_core]
-set_false_path -hold -from $read_storage -to [get_clocks clk_core]
+set_max_delay 7.518 -ignore_clock_latency -from $request_storage -to [all_registers -clock clk_fab]
+set_false_path -hold -from $request_storage -to [all_registers -clock clk_fab]
+set_max_delay 7.518 -ignore_clock_latency -from $read_storage -to [all_registers -clock clk_core]
+set_false_path -hold -from $read_storage -to [all_registers -clock clk_core]

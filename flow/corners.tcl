@@ -52,3 +52,83 @@ proc clock_wires {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
     set_wire_rc -clock -layer Metal4
 }
+
+# Remove every group of at least `minimum` rebuffer cells that drive one another. Setup
+# repair can string dozens of them on one path and then fail on it (run 21: 40 cells on
+# u_ovl.vert_tag[5]_reg to u_ovl.read_mbx[0]_reg). The names are always listed, because
+# remove_buffers with no argument strips every buffer, the clock tree too.
+proc remove_rebuffer_chains {minimum} {
+    set block [ord::get_db_block]
+    set above [dict create]
+    set rebuffers {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        lappend rebuffers [$inst getName]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
+                    dict set above [$inst getName] [[$driver getInst] getName]
+                }
+            }
+        }
+    }
+
+    # Group the cells by the first rebuffer of their chain
+    set groups [dict create]
+    foreach name $rebuffers {
+        set first $name
+        while {[dict exists $above $first]} { set first [dict get $above $first] }
+        dict lappend groups $first $name
+    }
+    set names {}
+    dict for {first members} $groups {
+        if {[llength $members] >= $minimum} { lappend names {*}$members }
+    }
+    puts "rebuffer chains: [llength $rebuffers] rebuffer cells, [llength $names] in chains of $minimum or more"
+    if {[llength $names] == 0} { return 0 }
+    remove_buffers {*}$names
+    return [llength $names]
+}
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner
+# with 0.88 times (maximum and minimum RC). Timed on nominal capacitance at both corners, run 18
+# read +0.227 ns of setup where sign-off read -0.113 ns, and left the nets that sign-off finds
+# over their slew and capacitance limits unlisted; so every stage that times extracted wires
+# reads, at each corner, a copy of the extraction with its capacitance unit scaled as sign-off
+# scales it.
+# A copy's header must hold exactly one line '*C_UNIT <number> <unit>'; multiplying the unit
+# scales every capacitance, ground and coupling alike, and leaves the resistances.
+set cap_scale {slow 1.12 fast 0.88}
+proc scale_spef {spef scaled factor} {
+    set in [open $spef r]
+    set copy [open $scaled w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[string match {[*]D_NET *} $line]} {
+            puts $copy $line
+            break
+        }
+        if {[string match {[*]C_UNIT*} $line]} {
+            if {![regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\w+)\s*$} $line -> value unit]} {
+                error "spef: unread line '$line' in $spef"
+            }
+            incr found
+            set line "*C_UNIT [format %.6g [expr {$value * $factor}]] $unit"
+        }
+        puts $copy $line
+    }
+    fcopy $in $copy
+    close $in
+    close $copy
+    if {$found != 1} { error "spef: $found *C_UNIT lines in the header of $spef" }
+}
+proc read_scaled_spef {spef {scale {}}} {
+    if {$scale eq {}} { set scale $::cap_scale }
+    foreach {corner factor} $scale {
+        set scaled [file rootname $spef]_$corner.spef
+        scale_spef $spef $scaled $factor
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+}

@@ -8,9 +8,80 @@ read_sdc $::env(SDC_FUNC)
 routing_setup
 clock_wires
 
+# Split each clock gate whose sinks spread wider than gate_span (half perimeter) into one gate
+# per group of nearby sinks, and stand every gate at the centre of its sinks. The tree builder
+# spreads a gated net's leaves evenly over the box of its sinks and fills each leaf to eight,
+# so where the sinks lie in distant clumps a leaf reaches across the die (run 20: sinks 1.5 mm
+# apart on one leaf of u_ovl.high_gclk). A copy of a gate has the same inputs, so each
+# register keeps its enable.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_span [expr {300 * $dbu}]
+
+proc sink_groups {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $::gate_span || [llength $sinks] < 2} { return [list $sinks] }
+
+    # Cut along the longer side at the widest gap, or at the median where no gap stands out
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut [expr {[llength $sorted] / 2}]
+    set widest 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+        if {$gap > $widest} { set widest $gap; set gap_cut $index }
+    }
+    if {$widest > $::gate_span / 4} { set cut $gap_cut }
+    return [concat [sink_groups [lrange $sorted 0 $cut-1]] [sink_groups [lrange $sorted $cut end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?lgcp_\d+$} [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set copies 0
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$sinks eq {}} continue
+    set master [$gate getMaster]
+    set index 0
+    foreach group [sink_groups $sinks] {
+        if {$index == 0} {
+            set target $gate
+        } else {
+            set target [odb::dbInst_create $block $master "[$gate getName]_split$index"]
+            foreach pin {CLK GATE SCE} { [$target findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set group_net [odb::dbNet_create $block "[$net getName]_split$index"]
+            $group_net setSigType [$net getSigType]
+            [$target findITerm GCLK] connect $group_net
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $group_net
+            }
+            incr copies
+        }
+        set count [llength $group]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / $count - [$master getWidth] / 2}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / $count - [$master getHeight] / 2}]
+        $target setLocation [expr {int($x)}] [expr {int($y)}]
+        $target setPlacementStatus PLACED
+        incr index
+    }
+}
+global_connect
+puts "cts: [llength $gates] clock gates, $copies copies added for sinks spread over [expr {$gate_span / $dbu}] um"
+
 # Take the SRAM clock pins off the tree. The builder would balance them against the
 # gated registers and clock them late, where they must lead their read registers.
-set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -63,6 +134,7 @@ proc driver_of {net} {
 
 # Hang each SRAM clock pin one buffer above the leaf that clocks most of its read data
 # registers, so that the macro leads them by about one buffer delay
+set sram_leaves [dict create]
 foreach sram $srams {
     set leaves [dict create]
     foreach iterm [$sram getITerms] {
@@ -73,6 +145,7 @@ foreach sram $srams {
     }
     if {[dict size $leaves] == 0} { error "cts: no read data register found for [$sram getName]" }
     set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+    dict set sram_leaves $sram $leaf
     set parent [[[driver_of $leaf] findITerm A] getNet]
     [$sram findITerm A_CLK] connect $parent
 }
@@ -134,6 +207,57 @@ foreach sram $srams {
         [$sram findITerm A_CLK] connect [$above getNet]
         estimate_parasitics -placement
     }
+
+    # Hang the pin on the read registers' own leaf where one buffer above leads by too much
+    # (run 20: row0 0.234 ns ahead at this stage, 0.268 ns once routed, for a limit of 0.25)
+    if {$lead > 0.18} {
+        set upper [[$sram findITerm A_CLK] getNet]
+        [$sram findITerm A_CLK] connect [dict get $sram_leaves $sram]
+        estimate_parasitics -placement
+        set sram_time [arrival [$sram findITerm A_CLK]]
+        set first [tcl::mathfunc::min {*}[lmap iterm $register_clocks { arrival $iterm }]]
+        if {$first - $sram_time >= 0.0} {
+            set lead [expr {$first - $sram_time}]
+        } else {
+            [$sram findITerm A_CLK] connect $upper
+            estimate_parasitics -placement
+        }
+    }
+
+    # Otherwise delay the pin by a drive-1 buffer beside the macro, kept only if the macro
+    # still leads. Routing adds about 0.03 ns to the lead (run 20: row0 0.234 ns here, 0.268
+    # routed).
+    if {$lead > 0.18} {
+        set pin [$sram findITerm A_CLK]
+        set clock_net [$pin getNet]
+        set name "clkdelay_[string map {. _} [$sram getName]]"
+        set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_1] $name]
+        set delayed [odb::dbNet_create $block "${name}_net"]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        $pin disconnect
+        $pin connect $delayed
+        [$buffer findITerm X] connect $delayed
+        lassign [$pin getAvgXY] ok x y
+        set box [$sram getBBox]
+        set gap [expr {round(($::halo + 5) * $dbu)}]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        global_connect
+        estimate_parasitics -placement
+        set sram_time [arrival $pin]
+        set first [tcl::mathfunc::min {*}[lmap iterm $register_clocks { arrival $iterm }]]
+        if {$first - $sram_time >= 0.02} {
+            set lead [expr {$first - $sram_time}]
+        } else {
+            $pin disconnect
+            $pin connect $clock_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed
+            estimate_parasitics -placement
+        }
+    }
     puts [format "cts: %s clocked from %s, %.3f ns ahead of the first of %d interface registers" \
         [$sram getName] [[[$sram findITerm A_CLK] getNet] getName] $lead [llength $register_clocks]]
 }
@@ -143,6 +267,13 @@ report_corners "cts before repair"
 
 # Repair setup with the test controls held, as in the functional mode
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffer_removal -match_cell_footprint
+
+# Take out rebuffer chains and repair their paths again
+if {[remove_rebuffer_chains 8] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffer_removal -match_cell_footprint
+    remove_rebuffer_chains 8
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -14,11 +14,9 @@ set_dont_use [dont_use_list]
 set block [ord::get_db_block]
 set reports $out/reports
 
-# Time on the parasitics extracted from this database, both corners from the one process model
+# Time on the parasitics extracted from this database, scaled at each corner as sign-off scales them
 proc read_extracted {} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::out/$::eco_in.spef
-    }
+    read_scaled_spef $::out/$::eco_in.spef
 }
 read_extracted
 report_corners "$eco_out before repair"

@@ -25,45 +25,6 @@ set block [ord::get_db_block]
 set reports $out/reports
 set spef $out/$eco_in.spef
 
-# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner
-# with 0.88 times (maximum and minimum RC). Timed on nominal capacitance at both corners, run 18
-# read +0.227 ns of setup where sign-off read -0.113 ns, and left the nets that sign-off finds
-# over their slew and capacitance limits unlisted; so each corner reads a copy of the extraction
-# with its capacitance unit scaled as sign-off scales it.
-# A copy's header must hold exactly one line '*C_UNIT <number> <unit>'; multiplying the unit
-# scales every capacitance, ground and coupling alike, and leaves the resistances.
-set cap_scale {slow 1.12 fast 0.88}
-proc scale_spef {spef scaled factor} {
-    set in [open $spef r]
-    set copy [open $scaled w]
-    set found 0
-    while {[gets $in line] >= 0} {
-        if {[string match {[*]D_NET *} $line]} {
-            puts $copy $line
-            break
-        }
-        if {[string match {[*]C_UNIT*} $line]} {
-            if {![regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\w+)\s*$} $line -> value unit]} {
-                error "eco: unread line '$line' in $spef"
-            }
-            incr found
-            set line "*C_UNIT [format %.6g [expr {$value * $factor}]] $unit"
-        }
-        puts $copy $line
-    }
-    fcopy $in $copy
-    close $in
-    close $copy
-    if {$found != 1} { error "eco: $found *C_UNIT lines in the header of $spef" }
-}
-proc read_scaled_spef {spef} {
-    foreach {corner factor} $::cap_scale {
-        set scaled [file rootname $spef]_$corner.spef
-        scale_spef $spef $scaled $factor
-        read_spef -corner $corner $scaled
-        file delete $scaled
-    }
-}
 read_scaled_spef $spef
 report_corners "$eco_out before repair, extracted"
 set slow_scene [lindex [sta::scenes] 0]
@@ -93,10 +54,14 @@ proc sized_cell {name drive} {
 # 1 ns at 0.1 pF and 0.3 ns at 0.02 pF at the slow corner)
 set unit_load 0.05e-12
 
-# Driver pins to treat: every net with a pin over its slew or capacitance limit at any corner,
-# and every net on a path within 0.3 ns of the setup limit at the slow corner (on nominal
-# capacitance, sign-off read 0.2 to 0.34 ns less slack than this extraction in runs 16 and 18)
+# Driver pins to treat: every net with a pin over its slew or capacitance limit at any corner
+# with a fifth more wire capacitance than sign-off reads, and every net on a path within 0.3 ns
+# of the setup limit at the slow corner. The round's own buffers and legalization lengthen
+# neighbouring nets: in run 20 a write data net went from 158 to 200 fF and an SRAM input from
+# 54 to 83 fF, so that pins at 85% of their limit before the round were over it at sign-off.
+read_scaled_spef $spef [list slow [expr {1.2 * [dict get $cap_scale slow]}] fast [dict get $cap_scale fast]]
 sta::with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+read_scaled_spef $spef
 set nets [dict create]
 set unread 0
 foreach line [split $report \n] {

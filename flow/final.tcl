@@ -18,14 +18,12 @@ write_def $out/final.def
 write_verilog $out/final.v
 write_sdc $out/final.sdc
 
-# Extract with the platform's rules. The rules hold one process model, so both corners
-# read the same parasitics, which annotate timing only once read back.
+# Extract with the platform's rules. The rules hold one process model, so each corner reads
+# the parasitics scaled as sign-off scales them.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $out/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
-}
+read_scaled_spef $out/final.spef
 
 # Reports
 report_corners "final"

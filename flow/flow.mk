@@ -1,24 +1,26 @@
 # vdec implementation flow
 
 FLOW_OUT ?= build/vdec
-THREADS ?= 4
+# Every stage runs on one thread count, because the router's and the repairs' results depend on it
+FLOW_THREADS := 8
 DESIGN_JSON ?= design.json
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SDC_FUNC ?= constraints/vdec_func.sdc
 PIN_ORDER ?= constraints/vdec.pins
 CHECK_DB ?= $(FLOW_OUT)/3_place.odb
-# 1 deals the SRAM bands by the pins of the cells' data nets (flow/floorplan.tcl); off by default
-BAND_PINS ?= 0
+# 1 deals the SRAM bands by the pins of the cells' data nets (flow/floorplan.tcl); 0 by the first
+# net that reaches the SRAM, as up to run 20
+BAND_PINS ?= 1
 
 FLOW_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-FLOW_ENV = OUT_DIR=$(FLOW_OUT) TOP=$(FLOW_TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+FLOW_ENV = OUT_DIR=$(FLOW_OUT) TOP=$(FLOW_TOP) THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC_FUNC=$(SDC_FUNC) PIN_ORDER=$(PIN_ORDER) CORE_PERIOD_NS=$(CORE_PERIOD_NS) RTL_FILES="$(RTL_FILES)" \
 	BAND_PINS=$(BAND_PINS)
-OPENROAD = openroad -no_init -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # A stage reruns when the content of its inputs changes. Each .sum file is rewritten only then,
 # so its date moves only with the content.
