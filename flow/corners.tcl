@@ -56,8 +56,10 @@ proc clock_wires {} {
 # Remove every group of at least `minimum` rebuffer cells that drive one another. Setup
 # repair can string dozens of them on one path and then fail on it (run 21: 40 cells on
 # u_ovl.vert_tag[5]_reg to u_ovl.read_mbx[0]_reg). The names are always listed, because
-# remove_buffers with no argument strips every buffer, the clock tree too.
-proc remove_rebuffer_chains {minimum} {
+# remove_buffers with no argument strips every buffer, the clock tree too. With remove 0 the
+# chains are only counted: once nets are routed globally, remove_buffers crashes in the global
+# router when it merges two routed nets (run 22, signal 11 in GlobalRouter::removeNet).
+proc remove_rebuffer_chains {minimum {remove 1}} {
     set block [ord::get_db_block]
     set above [dict create]
     set rebuffers {}
@@ -86,7 +88,7 @@ proc remove_rebuffer_chains {minimum} {
         if {[llength $members] >= $minimum} { lappend names {*}$members }
     }
     puts "rebuffer chains: [llength $rebuffers] rebuffer cells, [llength $names] in chains of $minimum or more"
-    if {[llength $names] == 0} { return 0 }
+    if {[llength $names] == 0 || !$remove} { return 0 }
     remove_buffers {*}$names
     return [llength $names]
 }

@@ -171,7 +171,7 @@ proc pin_edge_y {inst} {
 }
 
 # BAND_PINS=1 deals the band by the SRAM pins of the cells' data nets and packs each row about
-# those pins (run 21; off by default until its shift-mode output miss is understood). Without it, a
+# those pins (run 21; the default since run 22). Without it, a
 # cell goes to the first SRAM pin that any of its nets reaches: for most registers that is the
 # clock, a supply or a shared tie net, at the SRAM's centre or east end.
 set band_pins [expr {[info exists ::env(BAND_PINS)] && $::env(BAND_PINS) eq "1"}]

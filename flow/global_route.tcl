@@ -18,11 +18,7 @@ report_corners "global route"
 # Repair what the routed wires changed, then route the repaired nets again
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_buffer_removal -match_cell_footprint
-if {[remove_rebuffer_chains 8] > 0} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_buffer_removal -match_cell_footprint
-    remove_rebuffer_chains 8
-}
+remove_rebuffer_chains 8 0
 set hold_margin 0.05
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -skip_buffer_removal -match_cell_footprint
