@@ -150,7 +150,15 @@ The DSP sends 64-bit words. A packet starts with a header word whose bits 63:60 
 
 Any other type is a protocol error.
 
-``cmd_ready`` is low at the start of every packet. The block checks a header word while it is offered, so ``cmd_ready`` rises only after an edge at which ``cmd_valid`` is high with a header that can be taken, and the header is accepted at the following edge at the earliest. A macroblock header waits longer, until its flag bits have been read from the bitplanes. Inside a packet ``cmd_ready`` is low whenever the intake has no room, and the DSP must not rely on any other pattern of ``cmd_ready``. The DSP may withdraw a word that has not been accepted, but ``cmd_data`` must not change until that word is accepted, because the checks are made on the word first offered.
+``cmd_ready`` is low at the start of every packet. The block checks a header word while it is offered, so ``cmd_ready`` rises only after an edge at which ``cmd_valid`` is high with a header that can be taken, and the header is accepted at the following edge at the earliest. A macroblock header waits longer, until its flag bits have been read from the bitplanes. The DSP may withdraw a word that has not been accepted, but ``cmd_data`` must not change until that word is accepted, because the checks are made on the word first offered.
+
+Inside a packet ``cmd_ready`` falls only when ``cmd_fault`` rises or the intake has no room, and the intake fills only while a bitplane or coefficient word waits for its unit. While ``cmd_fault`` is low, the DSP can rely on the following rules:
+
+- Once ``cmd_ready`` is high, it stays high until a word is accepted. A word that is offered late, or withdrawn and offered again, is therefore accepted at the first edge at which ``cmd_valid`` is high.
+- After the first word of a configuration packet or of a coefficient packet is accepted, ``cmd_ready`` is high at the next edge, because the intake does not store that word.
+- The four words that follow the first word of a configuration packet are accepted at consecutive edges when the DSP offers them without a gap.
+
+After any other word of a packet ``cmd_ready`` can be low for as long as the intake stays full, and the DSP must not rely on any other pattern of ``cmd_ready``.
 
 Picture configuration
 ~~~~~~~~~~~~~~~~~~~~~

@@ -96,6 +96,8 @@ Every run applies the checks below. A run fails at the end if any check failed, 
      - Every command word is accepted, in order. For a protocol case, exactly the words before the offending one are.
    * - ``cmd_fault``
      - Low in every cycle, except after the offending word of a protocol case. Its final value equals the one of ``NAME.info``.
+   * - ``cmd_ready`` inside a packet
+     - After an edge at which ``cmd_ready`` is high and no word is offered, ``cmd_ready`` is high at the next edge. After words 0 to 3 of a configuration packet and after the first word of a coefficient packet, ``cmd_ready`` is high at the next edge. An edge at which ``cmd_fault`` is high is exempt. A case without a protocol error in which the bench checked no such edge fails.
    * - ``cmd_err``
      - Low in every cycle of a run without read errors or fabric reset.
    * - Core reset
@@ -297,10 +299,10 @@ The bench resolves the following points of the interface document as stated here
 * The offending word of a protocol error must meet ``cmd_ready`` low at the first edge at which it is offered, and ``cmd_fault`` must rise at that edge. Because ``cmd_ready`` is a register, the intake can only meet this if it looks at a word while holding ``cmd_ready`` low whenever the next word could be refused, for example at a packet boundary.
 * ``m_axi_rready`` is checked for edge 4 only after a fabric reset alone. At power-on the core is still in reset when the fabric reset ends, and the interface does not say when the read-data FIFO accepts data in that case.
 * A word may be withdrawn before it is accepted, and the interface document requires the same word to be offered again. The bench never offers a different word in its place.
-* The interface document lets ``cmd_ready`` fall at any time inside a packet and gives no rate for the words of a packet. The bench therefore does not check ``cmd_ready`` inside a packet, apart from the rules of the protocol and reset checks.
+* The ``cmd_ready`` rules need the packet boundaries, so the bench splits the command words of a case into packets when it loads the case, up to the offending word of a protocol case. The number of vector words of a header depends on plane flags that only the block decodes. The bench therefore takes the smallest count that the picture type allows (0 in I and BI pictures, 0, 1 or 3 in P pictures, 0 to 2 in B pictures) after which a packet can start: a header at the next raster position, a coefficient packet with zero reserved bits and a count of 16 to 96, or a configuration after the last macroblock of the picture. A case that cannot be split this way fails when it is loaded. On every case file the bench finds as many packets as the reference model.
 * A B header with no direction is refused only after its plane flags have been read, and ``cmd_fault`` is first sampled high at edge t+15, 14 cycles later than for the other word checks, as the interface document states.
 * The interface document does not say what the east port sends for a header that is still outstanding when a protocol error occurs. With block 0 of such a header uncoded, the block sent the first 6 words of its group, which need no coefficients, and the model sends none. The faulty cases therefore leave block 0 of every outstanding header coded, so that no word of such a group is ready before the fault.
-* The bench finds configuration packets by their fixed fields (type 1, a width of 1 to 1920, a height of 1 to 1088, zero reserved bits in words 0 and 4), and the last header of a picture as the header word of the last macroblock of its grid. These positions are used only by ``frames`` and ``fab_reset``, where the bench stops if it does not find exactly two configurations.
+* The bench takes a packet of type 1 for a configuration only if its fixed fields hold (a width of 1 to 1920, a height of 1 to 1088, zero reserved bits in words 0 and 4), and the last header of a picture is the header word of the last macroblock of its grid. Found among the packets, the configurations of ``edges`` are 14. A search of every word for the fixed fields also took three vector words of ``edges`` for configurations (word 6091 among them). The positions are used by the ``cmd_ready`` rules and by ``frames`` and ``fab_reset``, where the bench stops if it does not find exactly two configurations.
 
 Checks shown to fail
 --------------------
@@ -368,6 +370,25 @@ The checks added with the ``faults`` run and the withdrawn words were shown to f
    * - Copy of the RTL with both ``port == P_TAKE`` terms of ``port_next_takes`` removed
      - ``inter_b``
      - ``inter_b stalled: 578 of 1494 east words, 576 of 1876 command words accepted``, and likewise in the other four runs that withdraw words
+
+The ``cmd_ready`` rules were shown to fail as follows, on commit 9638e70 with the ``cmd_ready`` checks in the bench. The two copies of the RTL were run through ``signoff run signoff/vdec.toml --only bench -j 2``. The changed case file was run with the bench binary of the sign-off run on the unchanged RTL, given the copied folder with ``+cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Fault
+     - Run
+     - Bench output
+   * - Copy of the RTL with ``port == P_TAKE`` stuck at 0 in the term of ``port_next_takes`` on line 394
+     - All 12
+     - ``cmd_ready low after command word 0, word 0 of the configuration packet`` in every run, then in ``workload`` ``cmd_ready low after command word 23, the first word of a coefficient packet`` and so on until the run stopped at 10 errors
+   * - Copy of the RTL with ``port == P_TAKE`` stuck at 0 in the term on line 393
+     - ``intra``, ``inter_p``, ``inter_b``, ``edges``, ``wide``
+     - ``cmd_ready low after an edge with cmd_ready high and no word offered, command word 9 waiting`` (``inter_p``). The seven runs that withdraw no word passed.
+   * - ``frames.cmd`` with the count of its first coefficient packet changed from 48 to 16, in a copy of the case folder
+     - ``frames``
+     - ``frames: no packet split of the command words reaches word 1073, stuck at word 26``
 
 Results
 -------
@@ -504,23 +525,37 @@ Four points stay uncovered.
 Mutants
 -------
 
-signoff draws mutants of the RTL and runs every bench run on each. The run below took 14 minutes on two threads.
+signoff draws mutants of the RTL and runs every bench run on each. On commit 9638e70, with the ``cmd_ready`` checks in the bench, the run below took 652 s on two threads.
 
 ::
 
    signoff run signoff/vdec.toml --only mutants -j 2
 
-With the 12 runs, the bench caught 29 of 30 mutants over all modules and 19 of 20 in control logic, above the bars of 26 and 14, and 4 more mutants were proved equivalent and replaced. The draw and the verdicts are those of the run on commit 70e5b75 with 11 runs. A first draw on an earlier commit left macroblock row bit 4 of the intake untested, because no picture had more than 15 macroblock rows, and the ``edges`` case got a 2x19 macroblock intra picture for it. Two mutants survive:
+The bench caught 29 of 30 mutants over all modules and 20 of 20 in control logic, above the bars of 26 and 14, and 4 more mutants (2 in each draw) were proved equivalent and replaced. A first draw on an earlier commit left macroblock row bit 4 of the intake untested, because no picture had more than 15 macroblock rows, and the ``edges`` case got a 2x19 macroblock intra picture for it.
+
+Before the ``cmd_ready`` checks, the control draw had 19 of 20 caught. Its survivor was mutant 94 of the intake, ``port == P_TAKE`` stuck at 0 on line 394 in the term of ``port_next_takes`` that keeps ``cmd_ready`` high after the first word of a packet with payload words. It lowers ``cmd_ready`` for one cycle after every such word, which the interface document allowed until it gave the rules for ``cmd_ready`` inside a packet. Sign-off now reports it caught by ``fab_reset``, and a copy of the RTL with the same change fails in all 12 runs (see Checks shown to fail). The term on line 393, which keeps ``cmd_ready`` high while the intake waits for a withdrawn word, is reached by the withdrawn words, and with it stuck at 0 the first ``cmd_ready`` rule fails in the five runs that withdraw words.
+
+One mutant survives. The tool's proof did not finish on the whole block, and the argument below shows that no input reaches an output through it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 70
 
    * - Mutant
-     - Why no run catches it
-   * - ``vdec_mc_hlane.sv``: bit 17 of the 2-D horizontal sum stuck at 0
-     - The sum reaches bit 17 only when it is negative, and then the shifted result is negative with the bit or without it, so it clips to 0 either way. No input changes an output, but the tool's proof did not finish.
-   * - ``vdec_cmd.sv`` line 394: ``port == P_TAKE`` stuck at 0 in the term of ``port_next_takes`` that keeps ``cmd_ready`` high after the first word of a packet with payload
-     - ``cmd_ready`` falls for one cycle after the first word of every packet that has payload words, and the payload then follows. The mutant passes every run, and a count added to a copy of the RTL with the same change found 241 such cycles in ``workload`` against none on the RTL. The interface document gives no rate for the words of a packet, and ``cmd_ready`` may fall inside a packet whenever the input stage is full, so the bench has no rule to hold it to. A rule such as "the four words after the first word of a configuration packet are accepted in the next four cycles when they are offered" would let a run catch it.
+     - Why no input reaches an output
+   * - ``vdec_mc_hlane.sv`` line 114 in lane 3: ``total[17]`` stuck at 0 in the arm ``3'd7: scaled = total >>> 7``, which is bit 10 of ``scaled_q`` in that arm
+     - 1. Shift 7 is decoded only for a bicubic row with both fractions nonzero (``hmode`` and ``vmode`` 1 to 3). ``h_shift`` and the sum registers are loaded with the control of the same row, and every stage advances on ``run`` alone.
+       2. Lane 3 filters in the first horizontal cycle of a row, the cycle after the row's second vertical cycle. The next row writes the column registers at the end of that cycle at the earliest, so the taps are the vertical results of the same row and its modes.
+       3. The vertical filter of four 8-bit samples gives -1785 to 18105 in modes 1 and 3 and -510 to 4590 in mode 2. After the round and shift of 5, 3 or 1, the result t lies in -56 to 566, -64 to 574, -223 to 2263 or -255 to 2295, depending on the pair of modes.
+       4. The 19-bit sum ``total`` is Fh(t) + 64 - RND, because the round makes up for the inverted terms. Over the nine pairs of modes it lies in -9117 to 41884, the range given in the section Value ranges of the bit-exact arithmetic document. It never reaches 2^17 (131072) or falls below -2^17, so ``total[17]`` always equals the sign bit ``total[18]``.
+       5. If ``total`` is 0 or more, ``total[17]`` is already 0 and the mutant changes nothing.
+       6. If ``total`` is negative, ``scaled_q`` is ``total[18:7]``, -72 to -1, with bits 11 and 10 set. Clearing bit 10 subtracts 1024 and gives -1096 to -1025, still negative because bit 11 stays set. Both values clip to a sample of 0.
 
-The term on line 393, which keeps ``cmd_ready`` high while the intake waits for a withdrawn word, is reached by the withdrawn words. A copy of the RTL without both terms stalls in every run that withdraws words.
+The script ``scripts/mutant_hsum_proof.sh`` checks steps 3 to 6 with SymbiYosys. Four vertical lanes of the RTL feed the horizontal lane of the RTL and a copy of it with the stuck bit, from free samples, RND and modes 1 to 3, and k-induction proves that the two samples are equal once the three register stages are loaded. The script copies the interpolator's decode of the 2-D rounds and shifts, and it also tries a control claim, bit 15 stuck at 0, which must fail. Steps 1 and 2 rest on reading the interpolator.
+
+::
+
+   scripts/mutant_hsum_proof.sh            # total[17] stuck at 0
+   scripts/mutant_hsum_proof.sh 17 1       # another bit or stuck value
+
+On commit 9638e70 the claim was proved in 1 s, and the control failed with a ``total`` of 33043, for which the lane gives 255 and the copy 2. With bit 17 stuck at 1 or bit 18 stuck at 0 the claim failed, as it must. Bit 16 stuck at 0 was also proved without effect, because no ``total`` reaches 65536.

@@ -156,6 +156,13 @@ module vdec_tb;
   logic [31:0] info[4];
   int          config_index[$];
   int          last_header_index;
+  int          packet_total;
+  string       keeps_ready[$];
+
+  // cmd_ready rules inside a packet
+  bit          ready_owed = 0;
+  string       ready_cause;
+  int          ready_checks = 0;
   logic [67:0] line_values[$];
 
   task automatic read_values(input string path);
@@ -209,11 +216,118 @@ module vdec_tb;
     return (int'(cmd_words[index][48:38]) + 15) / 16;
   endfunction
 
+  // test whether a packet can start at index, after a header that leaves the next position at column, row
+  function automatic bit opens_packet(input int index, input int stop, input int column, input int row,
+                                      input int rows);
+    logic [63:0] word;
+    if (index >= stop) begin
+      return index == stop;
+    end
+    word = cmd_words[index];
+    case (word[63:60])
+      4'd1: return row == rows && is_config(index);
+      4'd3: return int'(word[59:53]) == column && int'(word[52:46]) == row;
+      4'd4: return word[59:7] == '0 && word[3:0] == 4'd0 && word[6:0] != 7'd0 && word[6:0] <= 7'd96;
+      default: return 0;
+    endcase
+  endfunction
+
+  // split the stream into packets up to the offending word
+  task automatic split_packets();
+    int          stop;
+    int          index;
+    int          columns;
+    int          rows;
+    int          column;
+    int          row;
+    int          vectors;
+    logic [1:0]  ptype;
+    logic [63:0] word;
+
+    stop = info[3] == 32'hffffffff ? cmd_words.size() : int'(info[3]);
+    keeps_ready.delete();
+    foreach (cmd_words[i]) begin
+      keeps_ready.push_back("");
+    end
+    config_index.delete();
+    packet_total = 0;
+    columns = 0;
+    rows = 0;
+    ptype = 2'd0;
+    index = 0;
+
+    while (index < stop) begin
+      word = cmd_words[index];
+      packet_total = packet_total + 1;
+      case (word[63:60])
+        4'd1: begin
+          if (!is_config(index)) begin
+            break;
+          end
+          config_index.push_back(index);
+          columns = mb_columns(index);
+          rows = mb_rows(index);
+          ptype = word[37:36];
+          for (int k = 0; k < 4; k++) begin
+            keeps_ready[index + k] = $sformatf("word %0d of the configuration packet", k);
+          end
+          index = index + 5;
+        end
+        4'd2: begin
+          index = index + 1 + (int'(word[53:40]) + 63) / 64;
+        end
+        4'd3: begin
+          column = int'(word[59:53]) + 1;
+          row = int'(word[52:46]);
+          if (column == columns) begin
+            column = 0;
+            row = row + 1;
+          end
+
+          // The vector count depends on plane flags that only the block decodes, so take the
+          // smallest count that the picture type allows and after which the next packet can start.
+          vectors = -1;
+          if (ptype == 2'd0 || ptype == 2'd3) begin
+            vectors = 0;
+          end else begin
+            for (int count = 0; count <= 3; count++) begin
+              if (!(ptype == 2'd1 && count == 2) && !(ptype == 2'd2 && count == 3)
+                  && opens_packet(index + 1 + count, stop, column, row, rows)) begin
+                vectors = count;
+                break;
+              end
+            end
+          end
+          if (vectors < 0) begin
+            break;
+          end
+          index = index + 1 + vectors;
+        end
+        4'd4: begin
+          if (word[6:0] != 7'd0) begin
+            keeps_ready[index] = "the first word of a coefficient packet";
+          end
+          index = index + 1 + int'(word[6:0]);
+        end
+        default: begin
+          break;
+        end
+      endcase
+    end
+
+    if (index != stop) begin
+      bench_error($sformatf("%s: no packet split of the command words reaches word %0d, stuck at word %0d",
+                            case_name, stop, index));
+      finish_run();
+    end
+  endtask
+
   task automatic load_case(input string name);
     int group;
     int offset;
 
     case_name = name;
+    ready_checks = 0;
     $display("[%0t] loading case %s from %s", $time, name, case_dir);
 
     read_values({case_dir, "/", name, ".info"});
@@ -258,14 +372,8 @@ module vdec_tb;
       bench_error($sformatf("%s.pix holds %0d words, .info says %0d", name, pix_words.size(), info[1]));
     end
 
-    // locate the configurations and the last header before the second one
-    config_index.delete();
-    for (int i = 0; i < cmd_words.size(); i++) begin
-      if (is_config(i)) begin
-        config_index.push_back(i);
-        i = i + 4;
-      end
-    end
+    // locate the packets, the configurations and the last header before the second one
+    split_packets();
     last_header_index = -1;
     if (config_index.size() >= 2) begin
       for (int i = config_index[1] - 1; i > config_index[0] + 4; i--) begin
@@ -280,8 +388,8 @@ module vdec_tb;
       end
     end
 
-    $display("[%0t] case %s: %0d command words, %0d east words in %0d groups, %0d configurations, fault %0d at word %0d",
-             $time, name, cmd_words.size(), pix_words.size(), group_total, config_index.size(),
+    $display("[%0t] case %s: %0d command words in %0d packets, %0d east words in %0d groups, %0d configurations, fault %0d at word %0d",
+             $time, name, cmd_words.size(), packet_total, pix_words.size(), group_total, config_index.size(),
              info[2], $signed(info[3]));
   endtask
 
@@ -351,6 +459,7 @@ module vdec_tb;
 
     if (!core_rst_n) begin
       cmd_valid <= 1'b0;
+      ready_owed = 0;
       if (live && !reset_reported && (cmd_ready || pix_valid || cmd_err || cmd_fault)) begin
         reset_reported = 1;
         bench_error($sformatf("during core reset: cmd_ready %b pix_valid %b cmd_err %b cmd_fault %b, all must be 0",
@@ -442,6 +551,24 @@ module vdec_tb;
           err_reported = 1;
           bench_error("cmd_err high before any error was injected");
         end
+      end
+
+      // check that cmd_ready stays high where the interface promises it
+      if (ready_owed) begin
+        ready_checks = ready_checks + 1;
+        if (!cmd_ready && !cmd_fault) begin
+          bench_error($sformatf("cmd_ready low %s", ready_cause));
+        end
+      end
+      ready_owed = 0;
+      if (cmd_ready && !cmd_valid) begin
+        ready_owed = 1;
+        ready_cause = $sformatf("after an edge with cmd_ready high and no word offered, command word %0d waiting",
+                                cmd_next);
+      end else if (cmd_enable && cmd_valid && cmd_ready && cmd_next < keeps_ready.size()
+                   && keeps_ready[cmd_next] != "") begin
+        ready_owed = 1;
+        ready_cause = $sformatf("after command word %0d, %s", cmd_next, keeps_ready[cmd_next]);
       end
 
       // accept a word
@@ -735,8 +862,11 @@ module vdec_tb;
 
     // give extra words time to show
     repeat (TAIL_CYCLES) @(posedge clk_core);
-    $display("[%0t] %s: %0d of %0d east words, %0d command words accepted, %0d bursts",
-             $time, case_name, pix_count, pix_words.size(), cmd_next, ar_count);
+    $display("[%0t] %s: %0d of %0d east words, %0d command words accepted, %0d bursts, cmd_ready held at %0d edges",
+             $time, case_name, pix_count, pix_words.size(), cmd_next, ar_count, ready_checks);
+    if (!faulty && ready_checks == 0) begin
+      bench_error($sformatf("%s: no edge checked for cmd_ready inside a packet", case_name));
+    end
     if (cmd_fault !== info[2][0]) begin
       bench_error($sformatf("cmd_fault %b at the end of %s, expected %0d", cmd_fault, case_name, info[2]));
     end
