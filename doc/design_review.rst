@@ -123,3 +123,33 @@ Second review
      - serious
      - A separate ``cmd_fault`` output for protocol errors, cleared only by the core reset. ``cmd_err`` keeps the recoverable errors.
      - ``protocol``, ``frames``
+
+Changes for closure
+-------------------
+
+The plan's clocking and SRAM interface placement were changed in the flow, not in the RTL, where the routed design showed a fault. Equivalence proves each change against the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - One clock gate serves registers spread over up to 2 mm (``u_ovl.low_gclk`` and ``u_ovl.high_gclk`` about 2 mm, ``u_itx.u_tp_in.clk_shift`` 1.4 mm), and the tree builder spreads a gated net's leaves evenly over the box of its sinks. In run 20 one leaf of ``u_ovl.high_gclk`` had its registers 1.5 mm apart and gave 373 ps of clock slew at 11 pins.
+     - serious
+     - The clock tree stage copies each gate whose sinks spread over 300 um, one copy per group of nearby sinks, and places every gate at its sinks. The RTL keeps one gate per enable.
+     - Sign-off ``clocks`` and ``equiv``; own clock tree check
+   * - 21
+     - The interface bands placed each register at the first SRAM pin that any of its nets reaches, mostly the clock, a supply or a tie pin, so registers stood up to 367 um from their data pins and 11 SRAM pins were over a slew or capacitance limit at sign-off (run 20).
+     - serious
+     - Bands are dealt by the pins of the cells' data nets and each row is packed about those pins (``BAND_PINS=1``).
+     - ``scripts/band_distance.tcl``; sign-off ``electrical``
+   * - 22
+     - The bound on paths from a FIFO's storage to the reading clock also covered a scan chain that ends on a storage register, so its path to ``scan_out`` had 7.518 ns against an output delay of 16 ns in shift mode (run 21: -10.038 ns).
+     - serious
+     - The storage bounds end at the reading domain's registers in both modes.
+     - Sign-off ``slack`` in shift mode, ``exceptions``

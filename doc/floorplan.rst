@@ -79,7 +79,7 @@ SRAM interface bands
 
 The read path of an SRAM leaves about 0.8 ns after the macro's clock-to-output, so its read-data register, its input registers and its ``sg13g2_dlygate4sd3_1`` cells must stand next to its pins. The floorplan script finds them by their wrapper's instance name (``win0.g_din[12].u_dly``) and the read registers by the macro's output nets, because flattening can name a read register after the net that it drives (``u_mc.win_rdata[126]_reg``). It adds the gate that drives a delay cell where there is one (the enables), and places them in rows just outside the halo along the pin edge, in as few rows as hold them. Inside the row channels this is the bottom of the channel. The band cells are fixed during global placement and legalized with the rest afterwards.
 
-Each cell is meant to stand at the x of its macro pin. The script takes that x from the first of the cell's nets that reaches the macro, and for most registers that net is the clock (the SRAM's clock pin at its centre), a supply (its east end) or a tie net that the SRAM shares (``A_DLY``): of the 290 cells of the ``row0`` band, 149 were placed by the clock pin, 76 by ``VDDARRAY!`` and 63 by ``A_DLY``. The rows are then dealt in that order and pushed apart where they crowd, so that after placement 82 to 100 of the 333 to 347 cells on signal pins of each window and row SRAM stand over 100 um from their pin, up to 367 um (``scripts/band_distance.tcl`` on run 20's ``3_place.odb``). With ``BAND_PINS=1`` (``make ... BAND_PINS=1``) only signal nets of at most four pins place a cell, and each row is packed about those pins, cells in order, each cluster of abutting cells at the mean of its cells' wanted positions. In run 21 this brought the farthest cell of a window SRAM from 353 to 69 um and of a row SRAM from 367 to 162 um, and the cells over 100 um from 82 to 100 an SRAM to 0 at the windows and 13 to 39 at the rows (the row SRAMs' address delay cells, all wanted near the address pins at the macro's centre). After detailed routing, before the ECO rounds, run 21 had no SRAM pin over a slew or capacitance limit (run 20: 114 violations at SRAM pins) and read -0.447 ns of setup at the slow corner on the flow's extraction (run 20: -1.444 ns). Through both ECO rounds, sign-off's slack, electrical and clocks checks found no SRAM pin over a limit, but a shift-mode output path to ``scan_out[15]`` 10 ns short that is not yet understood. The option changes the floorplan and so every later stage, so it stays off by default until that is read.
+Each cell is meant to stand at the x of its macro pin. The script takes that x from the first of the cell's nets that reaches the macro, and for most registers that net is the clock (the SRAM's clock pin at its centre), a supply (its east end) or a tie net that the SRAM shares (``A_DLY``): of the 290 cells of the ``row0`` band, 149 were placed by the clock pin, 76 by ``VDDARRAY!`` and 63 by ``A_DLY``. The rows are then dealt in that order and pushed apart where they crowd, so that after placement 82 to 100 of the 333 to 347 cells on signal pins of each window and row SRAM stand over 100 um from their pin, up to 367 um (``scripts/band_distance.tcl`` on run 20's ``3_place.odb``). With ``BAND_PINS=1`` only signal nets of at most four pins place a cell, and each row is packed about those pins, cells in order, each cluster of abutting cells at the mean of its cells' wanted positions. In run 21 this brought the farthest cell of a window SRAM from 353 to 69 um and of a row SRAM from 367 to 162 um, and the cells over 100 um from 82 to 100 an SRAM to 0 at the windows and 13 to 39 at the rows (the row SRAMs' address delay cells, all wanted near the address pins at the macro's centre). After detailed routing, before the ECO rounds, run 21 had no SRAM pin over a slew or capacitance limit (run 20: 114 violations at SRAM pins) and read -0.447 ns of setup at the slow corner on the flow's extraction (run 20: -1.444 ns). Through both ECO rounds, sign-off's slack, electrical and clocks checks found no SRAM pin over a limit, but a shift-mode output path to ``scan_out[15]`` 10 ns short. Chain 15, the fabric chain, then ended on a read FIFO storage register (``u_rdf.mem[6][122]_reg``), and the bound of 7.518 ns from that storage to the core clock also covered the path to the ``scan_out`` port, whose output delay in shift mode is 16 ns. The storage bounds now end at the other domain's registers in both modes, and with that the same run met every path in both modes (``signoff run --only slack``, 39 of 39). ``BAND_PINS=1`` has been the default since run 22; ``BAND_PINS=0`` gives the earlier floorplan.
 
 The floorplan log of run 20 gives the bands:
 

@@ -31,7 +31,7 @@ Stages
 
    * - Clock tree
      - ``flow/cts.tcl``
-     - Builds the ``clk_core`` and ``clk_fab`` trees, hangs each SRAM clock pin above the leaf of its read registers, reads the constraints again with propagated clocks, repairs setup with the test controls held and hold with them free, and writes ``4_cts.odb``.
+     - Splits each clock gate whose sinks spread over 300 um into one gate per group of nearby sinks and stands every gate at its sinks, builds the ``clk_core`` and ``clk_fab`` trees, hangs each SRAM clock pin above the leaf of its read registers, reads the constraints again with propagated clocks, repairs setup with the test controls held and hold with them free, removes rebuffer chains, and writes ``4_cts.odb``.
    * - Global routing
      - ``flow/global_route.tcl``
      - Routes globally, repairs slew, setup and hold on the routed wires and routes the changed nets again, adds antenna diodes, fills every empty site with ``sg13g2_fill_*`` cells, and writes ``5_1_grt.odb`` with its route guides.
@@ -119,9 +119,13 @@ The SRAM macros are black boxes from their slow-corner Liberty. The ``sg13g2_dly
 Clock tree
 ----------
 
+Before the tree is built, every clock gate (``sg13g2_slgcp_1``) whose sinks spread over 300 um, counted as the half perimeter of their box, is split into one gate per group of nearby sinks. The groups are cut along the longer side of the box at the widest gap between sinks, or at the median where no gap is wider than a quarter of the span, until each group lies within 300 um. Every copy takes the gate's clock, enable and test enable, and every gate is then placed at the centre of its sinks. The tree builder spreads the leaves of a gated net evenly over the box of its sinks and fills each leaf to eight, so where the sinks lie in distant clumps a leaf reaches across the die: in run 20 one leaf of ``u_ovl.high_gclk`` had its seven registers 1.5 mm apart and gave 373 ps of clock slew at sign-off, and 50 leaves with registers spanned over 300 um. On run 21's placement the split made 298 copies of the 108 gates, and no leaf that drives registers spans over 300 um except where an SRAM clock pin hangs on it. Equivalence proves the copies as enables. The enable nets gain the copies as loads, and repair after global routing buffers them to the fanout limit.
+
 Both trees are built by ``clock_tree_synthesis`` from the placed database. The leaves are clusters of at most 8 sinks within 60 um, because the kit's Liberty limits fanout to 8 on clock nets too, and the trunk has a repeater at most every 200 um. Only the tree may use ``sg13g2_buf_16``. Clock nets are routed on Metal3 to Metal5 and estimated as Metal4 before routing, which keeps the trunk off the resistive lower layers.
 
-The SRAM clock pins are taken off ``clk_core`` before the tree is built. Left on it, the tree builder balances them with the clock gates on one macro tree and clocks them after their read registers, which costs the SRAM read path the most (run 10). After the tree is built, each SRAM clock pin is connected to the net one buffer above the leaf that clocks most of its read registers. With the constraints read again and the clocks propagated, the stage then measures the SRAM's arrival against the earliest of its interface registers (the read registers and the registers that drive its inputs through the delay cells) and moves the pin one level further up while the lead is under 0.02 ns. The plan allows a lead of up to 0.25 ns.
+The SRAM clock pins are taken off ``clk_core`` before the tree is built. Left on it, the tree builder balances them with the clock gates on one macro tree and clocks them after their read registers, which costs the SRAM read path the most (run 10). After the tree is built, each SRAM clock pin is connected to the net one buffer above the leaf that clocks most of its read registers. With the constraints read again and the clocks propagated, the stage then measures the SRAM's arrival against the earliest of its interface registers (the read registers and the registers that drive its inputs through the delay cells) and moves the pin one level further up while the lead is under 0.02 ns. The plan allows a lead of up to 0.25 ns, and routing adds about 0.03 ns to it (run 20: ``row0`` 0.234 ns here, 0.268 ns routed). An SRAM that leads by more than 0.18 ns is first hung on its read registers' own leaf, and where that would clock it after an interface register, a ``sg13g2_buf_1`` is put in front of its pin outside the halo. Either change is kept only if the SRAM still leads by at least 0.02 ns.
+
+Setup repair after the tree can string dozens of ``rebuffer`` cells on one path and then fail on it (run 21: 40 cells on ``u_ovl.vert_tag[5]_reg`` to ``u_ovl.read_mbx[0]_reg``, -0.923 ns). After setup repair every group of eight or more ``rebuffer`` cells that drive one another is removed by name and setup is repaired once more. The names are always listed, because ``remove_buffers`` without an argument strips every buffer, the clock tree included. After global routing such chains are only counted in the log, because there ``remove_buffers`` crashed in the global router when it merged two routed nets (run 22: 22 cells in chains, signal 11 in ``GlobalRouter::removeNet``).
 
 Hold is repaired with ``scan_en`` and ``test_mode`` free, so that the shift paths between neighbouring scan flops get their delays as well, and with a margin of 0.05 ns at both corners. Setup is repaired before that with the test controls held at 0, as in the functional mode.
 
@@ -134,7 +138,7 @@ The ECO repairs what the extracted parasitics show and the estimates before rout
 - Each SRAM clock is measured against the earliest of its interface registers (found by timing arcs, as the clock tree check finds them). While it leads by more than 0.22 ns, a ``sg13g2_buf_2`` is put in front of its pin, outside the halo. Run 15 ended with ``row0`` 0.268 ns ahead.
 - Every antenna diode is taken off before repair. Repair buffers a net's loads but leaves its diode on the driver's side, so in run 15 a drive-1 flop kept the whole 1 mm wire to a diode beside the far load (0.24 pF). The antenna rounds after routing put back the diodes that the new wires need.
 - A leaf clock buffer more than 100 um from the centre of its sinks is moved there. In run 15 a leaf of ``u_ovl.high_gclk`` stood across the ``row2`` SRAM from its registers and gave 426 ps of clock slew.
-- Timing runs on the extracted parasitics at both corners. Every net is first estimated from placement and the extraction read over it, so that a net that repair changes is timed on a placement estimate rather than on no wire at all (EST-0027). The estimate is made after the edits above, because an edit made while it is active stops repair (EST-0104).
+- Timing runs on the extracted parasitics at both corners, scaled as sign-off scales them (see the correlation section). Every net is first estimated from placement and the extraction read over it, so that a net that repair changes is timed on a placement estimate rather than on no wire at all (EST-0027). The estimate is made after the edits above, because an edit made while it is active stops repair (EST-0104).
 - Repair then fixes slew and capacitance, setup with the test controls held, and hold with them free, ``scan_in`` included (the functional constraints take it off hold checks, the shift mode checks it).
 - Cells whose place and master did not change are locked while the legalizer places the new and resized ones, then freed. Every net on a new, resized or moved cell, every split clock net and every net that had a diode loses its wires, and the router routes them again with the same seed. Antenna repair and routing then repeat up to three times.
 
@@ -146,7 +150,7 @@ Second ECO round: sizing on the extracted wires
 ``flow/eco_size.tcl`` (make target ``eco_size``, checkpoint ``5_4_size``) extracts ``5_3_eco`` and repairs on that extraction without re-estimating what it decides on:
 
 - Each corner reads a copy of the extraction with its capacitance scaled as sign-off scales it: 1.12 times nominal at the slow corner and 0.88 times at the fast one (see the correlation section below). The copy differs only in its ``*C_UNIT`` line, and the round stops if the header does not hold exactly one such line.
-- It lists every net with a pin over its slew or capacitance limit, and every net driven on a path within 0.3 ns of the setup limit at the slow corner (on nominal capacitance, sign-off read 0.2 to 0.34 ns less slack than the flow's extraction in runs 16 and 18).
+- It lists every net with a pin over its slew or capacitance limit at either corner when read with a fifth more wire capacitance than sign-off reads, and every net driven on a path within 0.3 ns of the setup limit at the slow corner (on nominal capacitance, sign-off read 0.2 to 0.34 ns less slack than the flow's extraction in runs 16 and 18).
 - For each such net it takes the extracted load before any change. A driver is given about 50 fF of load a unit of drive: it is sized up to the next drive that serves its load, or, where no larger usable cell exists (an SRAM output, a cell that the approved list has in one drive only, a flop at its largest drive), a ``sg13g2_buf_2``, ``_4`` or ``_8`` is put beside the driver and takes the whole wire. Beside an SRAM pin the buffer stands just outside the halo. Both ends of the long wire stay where they were, so the router has no reason to take it elsewhere.
 - The scaled extraction is then read again over a placement estimate, without the records of the nets that the buffers split (``flow/spef_drop.py``), so that those nets are timed on estimates and every other net on its extracted wires.
 - Setup is repaired by sizing only (no buffering, cloning, pin swap, removal or sizing down) with a margin of 0.2 ns, and hold with delay cells, as in the first round.
@@ -155,7 +159,46 @@ Second ECO round: sizing on the extracted wires
 Correlation with sign-off
 -------------------------
 
-The flow extracts with the platform's rules and times both corners on that one extraction. Sign-off extracts with the same rules, sets its own via resistances, and scales the wire capacitance by corner: its SPEF files carry ``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF`` at the fast one (maximum and minimum RC). On run 18 the flow read +0.227 ns of setup at the slow corner and sign-off -0.113 ns; the worst sign-off path (``u_cmd.rd_hot[4]_reg`` to ``hdr[98]_reg``, a chain of drive-1 cells) read +0.335 ns in the flow, and its nets 10 to 11% more capacitance at sign-off. Reading the flow's extraction with the same two scale factors, in a separate OpenROAD session on run 18's final database, gave -0.229 ns of setup at the slow corner and +0.032 ns of hold at the fast one, against sign-off's -0.113 and +0.056 ns: pessimistic by about 0.1 ns, where nominal capacitance was optimistic by 0.34 ns. From run 20 on, the second ECO round reads the scaled extraction; the first round and the final report still read nominal capacitance at both corners.
+The flow extracts with the platform's rules and times both corners on that one extraction. Sign-off extracts with the same rules, sets its own via resistances, and scales the wire capacitance by corner: its SPEF files carry ``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF`` at the fast one (maximum and minimum RC). On run 18 the flow read +0.227 ns of setup at the slow corner and sign-off -0.113 ns; the worst sign-off path (``u_cmd.rd_hot[4]_reg`` to ``hdr[98]_reg``, a chain of drive-1 cells) read +0.335 ns in the flow, and its nets 10 to 11% more capacitance at sign-off. Reading the flow's extraction with the same two scale factors, in a separate OpenROAD session on run 18's final database, gave -0.229 ns of setup at the slow corner and +0.032 ns of hold at the fast one, against sign-off's -0.113 and +0.056 ns: pessimistic by about 0.1 ns, where nominal capacitance was optimistic by 0.34 ns. From run 20 on, the second ECO round reads the scaled extraction, and from run 22 on the first round and the final report read it too (``read_scaled_spef`` in ``flow/corners.tcl``).
+
+The second round lists electrical nets with a fifth more capacitance because its own buffers and legalization lengthen neighbouring nets. In run 20 it listed 130 nets and changed none of the 17 pins that sign-off found over a limit. Read with the flow's scaled extraction, none of those pins was over its limit before the round, and all were after it: a write data net grew from 158 to 200 fF, an SRAM data input from 54 to 83 fF, and ``u_mc.win_rdata[64]_reg/Q`` from 254 to 332 fF. The flow reads the same Liberty limits as sign-off (the kit's SRAM views, whose ``A_DOUT`` limit is 64 fF, and the cells' 2.507 ns and 300 fF defaults), and on run 20's final database its scaled extraction lists exactly sign-off's pins.
+
+Repair margins and sizing rules
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Rule
+     - Value
+     - Reason
+   * - Setup margin, placement, tree, global route and first ECO round
+     - 0 ns
+     - Setup reads about 0.6 ns worse at global route than after the tree, and repair on estimates past that point buys cells that the extraction does not need.
+   * - Setup margin, second ECO round
+     - 0.2 ns
+     - The round sizes only and is the last to see setup. The flow's scaled extraction was pessimistic by about 0.1 ns against sign-off on run 18, and a margin of twice that keeps sign-off's setup non-negative after the rerouting that follows.
+   * - Paths listed for sizing in the second round
+     - within 0.3 ns of the limit
+     - On nominal capacitance sign-off read 0.2 to 0.34 ns less slack than the flow in runs 16 and 18.
+   * - Hold margin, every stage
+     - 0.05 ns
+     - A margin of 0.03 ns left nothing at sign-off on another block of this kit, and the fast corner reads 0.88 times the capacitance.
+   * - Load per unit of drive
+     - about 50 fF
+     - Drive-1 cells take about 1 ns at 0.1 pF and 0.3 ns at 0.02 pF at the slow corner, so a driver is sized to keep its delay near 0.3 ns.
+   * - Electrical listing in the second round
+     - capacitance x1.2 over sign-off's scale
+     - The round's own changes lengthened neighbouring nets by up to half in run 20.
+   * - Drive-16 cells
+     - clock tree only
+     - The approved cell list allows them on the tree alone.
+   * - Footprint
+     - kept, except in the second round
+     - Repair before the second round would otherwise remove the SRAM wrappers' delay cells or size them into plain buffers.
+
+The worst setup path of run 20 spent about 1.9 ns in drive-1 fanout buffers (``fanout21420`` to ``fanout19152``) and a ``sg13g2_nor3_1`` with 0.96 ns of output slew. Both are within the second round's 0.3 ns window only when the path is, so a path that meets setup with a thin margin can keep such cells.
 
 Own checks
 ----------
@@ -275,7 +318,9 @@ The floorplan check, ``scripts/check_floorplan.tcl``, then holds the placed desi
 Run times
 ---------
 
-On this machine with ``THREADS=4``, the netlist of about 95,000 cells (117,000 instances after placement) took these times:
+Every OpenROAD stage runs on 8 threads (``FLOW_THREADS`` in ``flow/flow.mk``), and ``make signoff`` runs the sign-off command with ``-j 8``. The router's and the repairs' results depend on the thread count, so the figures of a run hold for 8 threads only. ``THREADS`` sets only the bench's parallel runs in ``make bench`` and ``make ci``.
+
+On this machine with 4 threads, the netlist of about 95,000 cells (117,000 instances after placement) took these times:
 
 .. list-table::
    :header-rows: 1
