@@ -8,10 +8,16 @@ else
 PHYSICAL_DB := $(CHECK_DB)
 endif
 
-.PHONY: check-cells check-clock-tree check-hold-cells own-checks-physical
+CELL_REPORT ?= $(FLOW_OUT)/reports/cell_list.txt
+
+.PHONY: check-cells cell-report check-clock-tree check-hold-cells own-checks-physical
 
 check-cells:
 	$(FLOW_ENV) CHECK_DB=$(PHYSICAL_DB) $(OPENROAD) scripts/check_cells.tcl
+
+# Cell list of the database, written to a file of its own
+cell-report:
+	$(FLOW_ENV) CHECK_DB=$(PHYSICAL_DB) CELL_REPORT=$(CELL_REPORT) RUN_LABEL="$(RUN_LABEL)" $(OPENROAD) scripts/check_cells.tcl
 
 check-clock-tree:
 	$(FLOW_ENV) CHECK_DB=$(PHYSICAL_DB) $(OPENROAD) scripts/check_clock_tree.tcl

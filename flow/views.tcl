@@ -1,6 +1,7 @@
 # Hand-off views
 
 source flow/settings.tcl
+source flow/corners.tcl
 
 set top $::env(TOP)
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$out/views"}]
@@ -17,9 +18,18 @@ set sram_corners {
 if {![dict exists $sram_corners $corner]} {
     error "views: unknown corner $corner, expected one of [dict keys $sram_corners]"
 }
-puts "views: corner $corner from $::env(VIEW_DB)"
+
+# Mode of this session. The functional session writes the timing model, and the shift
+# session writes its constraints only.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+switch -- $mode {
+    func { set sdc_file $::env(SDC_FUNC) }
+    shift { set sdc_file $::env(SDC_SHIFT) }
+    default { error "views: unknown mode $mode, expected func or shift" }
+}
+puts "views: corner $corner, mode $mode, from $::env(VIEW_DB)"
 set liberty $views/${top}_$corner.lib
-file delete -force $liberty
+if {$mode eq "func"} { file delete -force $liberty }
 
 # Read the kit's views at this corner
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -42,50 +52,77 @@ foreach net [$block getNets] {
 }
 puts "views: $routed of $signal_nets signal nets are routed"
 
-# Extract parasitics from the routing, or estimate them on a placed database
+# Extract parasitics from the routing, or estimate them on a placed database. The shift
+# session reads the functional session's SPEF of the same corner.
 set spef $views/${top}_$corner.spef
-if {$routed > 0} {
+if {$mode eq "shift"} {
+    if {$routed > 0} {
+        read_spef $spef
+        puts "views: parasitics read from $spef"
+    } else {
+        routing_setup
+        estimate_parasitics -placement
+        puts "views: no routing, so parasitics were estimated from placement"
+    }
+} elseif {$routed > 0} {
+
+    # Scale the capacitance of the one extraction by corner, as sign-off does, because the
+    # platform's rules hold a single process model
+    set capacitance_scale [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88} $corner]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    write_spef $spef
+    write_spef $spef.nominal
+    scale_spef $spef.nominal $spef $capacitance_scale
+    file delete $spef.nominal
     read_spef $spef
-    puts "views: extracted parasitics written to $spef"
+    puts "views: extracted parasitics written to $spef with capacitance x$capacitance_scale"
 } else {
     routing_setup
     estimate_parasitics -placement -spef_file $spef
     puts "views: no routing, so parasitics were estimated from placement into $spef"
 }
 
-# Read the functional constraints. Port budgets are measured from the tree's mean latency
+# Read the constraints of the mode. Port budgets are measured from the tree's mean latency
 # when the SDC is read, so the parasitics are loaded first.
 # The driving cells of the inputs are left out: a timing model would count the SoC's driver
 # into every input arc, and the top level, which drives the pins with its own cells, would
-# count it twice and read hold from the block better than it is.
+# count it twice and read hold from the block better than it is. The shift constraints are
+# handed off the same way.
 if {$routed > 0} { set ::clock_tree_built 1 }
-set handle [open $::env(SDC_FUNC)]
+set handle [open $sdc_file]
 set sdc_lines [split [read $handle] \n]
 close $handle
 set kept [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}]
 if {[llength $kept] != [llength $sdc_lines] - 1} {
-    error "views: expected one set_driving_cell line in $::env(SDC_FUNC), found [expr {[llength $sdc_lines] - [llength $kept]}]"
+    error "views: expected one set_driving_cell line in $sdc_file, found [expr {[llength $sdc_lines] - [llength $kept]}]"
 }
 set model_sdc [file tempfile temp_path views.sdc]
 puts $model_sdc [join $kept \n]
 close $model_sdc
 read_sdc $temp_path
 file delete $temp_path
-puts "views: $::env(SDC_FUNC) read without its set_driving_cell line"
+puts "views: $sdc_file read without its set_driving_cell line"
 if {$routed > 0} {
     set_propagated_clock [all_clocks]
 } else {
     puts "views: clocks stay ideal on a database without routing"
 }
 
+# Write the shift constraints and stop. The file is renamed into place last, because make
+# takes it as the sign that the session passed.
+if {$mode eq "shift"} {
+    set shift_sdc $views/${top}_shift.sdc
+    write_sdc -no_timestamp $shift_sdc.part
+    file rename -force $shift_sdc.part $shift_sdc
+    puts "views: wrote $shift_sdc"
+    exit 0
+}
+
 # Write the corner-free views in one session only
 if {[info exists ::env(VIEWS_COMMON)] && $::env(VIEWS_COMMON)} {
 
-    # Write the constraints as used
-    write_sdc -no_timestamp $views/$top.sdc
+    # Write the functional constraints as used
+    write_sdc -no_timestamp $views/${top}_func.sdc
 
     # Write netlists without and with fill and decap cells
     set physical {}
