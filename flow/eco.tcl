@@ -138,33 +138,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $diode_nets] antenna diodes taken off"
 
-# Move each leaf clock buffer that stands more than 100 um from the centre of its sinks to that
-# centre; the legalizer then places it among them (run 15: a leaf across the row2 SRAM from its
-# registers gave 426 ps of clock slew)
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
-    if {![llength $sinks]} continue
-    set leaf 1
-    set sx 0
-    set sy 0
-    foreach sink $sinks {
-        if {[string match clkbuf_* [[$sink getInst] getName]]} { set leaf 0 }
-        lassign [$sink getAvgXY] ok x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    if {!$leaf} continue
-    set cx [expr {$sx / [llength $sinks]}]
-    set cy [expr {$sy / [llength $sinks]}]
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double([$block getDbUnitsPerMicron])}]
-    if {$distance <= 100} continue
-    $inst setLocation $cx $cy
-    puts [format "eco: %s moved %.0f um to the centre of its %d sinks" [$inst getName] $distance [llength $sinks]]
-}
+# Leaf clock buffers stay where the tree stage put them. Moving them left long wires above
+# them (run 16), and the router found no access point on three moved leaf buffers (run 22,
+# DRT-0073); the tree stage now keeps leaves within their sinks by splitting the clock gates.
 
 # Estimate every net from placement, then read the extracted parasitics again over them, so
 # that repair sees the routed wires and estimates from placement the nets that it changes,

@@ -15,15 +15,7 @@ set spef $::env(REPORT_DB).spef
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 report_corners "routed_timing: nominal"
 
-# The scaling procedures of the second ECO round, taken from its script so that both read the
-# same factors
-set handle [open flow/eco_size.tcl]
-set text [read $handle]
-close $handle
-set first [string first "set cap_scale" $text]
-set last [string first "read_scaled_spef \$spef" $text]
-if {$first < 0 || $last < $first} { error "routed_timing: no scaling procedures in flow/eco_size.tcl" }
-eval [string range $text $first [expr {$last - 1}]]
+# Scaled as every stage after routing reads it (read_scaled_spef of flow/corners.tcl)
 read_scaled_spef $spef
 report_corners "routed_timing: scaled"
 
