@@ -227,6 +227,16 @@ Every run of the flow that decided something is listed here, in order, with a re
      - 0
      - not run
      - 8.79 m of global route (run 20: 8.96 m)
+   * - 22
+     - 89a5844, flow 8acc585 to 85df6ea
+     - ``make signoff``: bands by data pins, clock gates split, scaled extraction in every stage
+     - +0.118
+     - met
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 2.11 mm2 of cells (sign-off)
 
 Run 17 ran ``flow/extract.tcl`` and ``flow/eco.tcl`` with ``ECO_IN=5_3_eco ECO_OUT=5_4_eco`` on run 16's ECO database, and ``flow/final.tcl`` on the result, into a build folder of its own. Its repair estimated +0.036 ns of setup and +0.05 ns of hold; the final extraction read -0.611 ns of setup (run 16 read -0.375 ns on the same extraction rules) and +0.044 ns of hold at the fast corner (run 16: -0.182 ns). The second round mends hold but not setup, so it is not in the make rules.
 
@@ -290,5 +300,6 @@ Cells are counted without buffers and ties, as the size check counts them. The r
 - :doc:`run16_eco`: the reworked ECO, its sign-off and own checks, and the clean-checkout rebuild.
 - :doc:`run18_eco_size`: the second ECO round on the extracted wires, its sign-off figures and own checks.
 - :doc:`run20_clean_rebuild`: ``make signoff`` from a clean checkout with the second ECO round on scaled parasitics, its sign-off and own checks.
+- :doc:`run22_closure`: bands by data pins, clock gates split at the tree stage and scaled extraction in every stage, through ``make signoff``: clocks and setup closed, skew 0.582 ns, electrical 4 pins open.
 
 ``run09_place_worst.txt`` lists the worst paths of run 9 and ``place.png`` is its layout. ``run15_worst_paths.txt``, ``run15_clock_tree.txt`` and ``run15_own_checks.txt`` are excerpts of the reports of run 15, and ``run16_worst_paths.txt``, ``run16_clock_tree.txt``, ``run16_own_checks.txt`` and ``run16_signoff.txt`` those of run 16. ``run20_worst_paths.txt``, ``run20_clock_tree.txt``, ``run20_own_checks.txt`` and ``run20_signoff.txt`` are those of run 20, whose layout ``final.png`` and ``final_zoom.png`` now show. ``run16_clean_rebuild.txt`` compares a clean checkout's checkpoints with the main build's, and ``own_check_faults.txt`` shows each physical check failing on a damaged database.

@@ -209,16 +209,25 @@ proc clock_root {net} {
 
 # Follow a net forward through port buffers to the port it reaches
 proc reaches_port {net port} {
-    for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
-        foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
-                foreach output [$inst getITerms] { if {[$output isOutputSignal]} { set next [$output getNet] } }
+    set nets [list $net]
+    for {set hop 0} {$hop < 6 && [llength $nets]} {incr hop} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+
+            # Follow every buffer and hold delay cell on the net, since repair can put several
+            # side by side (run 22: a hold cell between a chain's last flop and its port buffer)
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[$iterm isInputSignal] && ($cell in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} || [string match sg13g2_dlygate* $cell])} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
             }
         }
-        set net $next
+        set nets $next
     }
     return 0
 }
