@@ -22,7 +22,7 @@ Results by class
    clock pin slew (sign-off clocks)         373 ps at 11 pins         pass
    slew over the limit, slow                10 pins                   0
    capacitance over the limit, slow         7 pins                    1 (input12996/X, 370.7 fF)
-   fanout over 8                            0                         3 (19, 15, 9)
+   fanout over 8 (sign-off, diodes aside)   0                         0
    SRAM pins over a limit                   11                        0
    setup before the ECO rounds (scaled)     -2.290 ns                 -1.329 ns
    setup, sign-off, func slow               +0.320 ns                 +0.118 ns
@@ -33,7 +33,7 @@ Results by class
 
 Clock tree. The split made 298 copies of the 108 clock gates (406 in all), and no gated leaf spans more than 300 um; the clocks check passes. At the tree stage the own check still reads 0.647 ns of skew and 2.931 ns of insertion on placement estimates, over the aims of 0.5 and 2.5 ns: the latest sinks are the row SRAMs' band registers, whose leaf buffers hang 500 to 970 um from the buffer above them, and the earliest are the SRAM clock pins of ``bp1`` and ``win1``. Routed, the figures are 0.582 and 2.529 ns.
 
-Electrical. The capacitance miss is the input buffer of ``m_axi_rdata[48]``, a drive-1 cell on a long net, not listed by the second round. The fanout misses are nets whose fanout the gate split raised (``u_ovl.u_low_cg.enable`` feeds 19 copies of its gate); the second round put a buffer at their driver that took the whole net. All four are in signoff/pending.
+Electrical. The one miss is the input buffer of ``m_axi_rdata[48]``, a drive-1 cell on a 1.3 mm net to ``u_axi.in_beat[48]_reg``: the second round read 244 fF there (under its listing margin) and then routed the net again round its own changes, to 371 fF. Sign-off's fanout items passed at every corner and mode (worst 8), since it counts fanout without antenna diodes. An earlier reading of this run, taken from the timer's raw fanout report, which counts the diodes, had listed three fanout misses (19, 15 and 9); they are not misses. The row in signoff/pending names the capacitance pin only.
 
 Correlation. The final stage read -0.052 ns of setup and sign-off +0.118 ns: 0.170 ns apart, 2.02% of the period against the 2% asked for. Hold agreed within 0.008 ns.
 

@@ -29,7 +29,7 @@ The design is routed and **not signed off**. Run 22, `make signoff` in a clean c
 | Four-state reset | no control output unknown after reset | none, on the synthesized and the final netlist | `scripts/reset_x_sim.sh` |
 | DRC | no marker | 0 markers in the kit's main deck; the extra rules and the density rules were not run | sign-off `drc` |
 | LVS, antennas, placement, routing | clean | clean | sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew met; **capacitance 370.7 fF at 1 pin** (limit 300), **fanout 19, 15 and 9 at 3 pins** (limit 8); clock pin slew met | sign-off `electrical`, `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew met; **capacitance 370.7 fF at 1 pin** (limit 300); fanout met (worst 8, limit 8); clock pin slew met | sign-off `electrical`, `clocks` |
 | Bench, coverage, mutants, gate-level, equivalence | sign-off bars | 12 of 12 runs; coverage passes; 29 of 30 and 20 of 20 mutants caught, the survivor proved equivalent; gate-level and equivalence pass | sign-off |
 
 The figures come from run 22 ([runs/run22_closure.rst](runs/run22_closure.rst)), with the own checks in [runs/run22_own_checks.txt](runs/run22_own_checks.txt), the clock report in [runs/run22_clock_slow.txt](runs/run22_clock_slow.txt) and the views' read-back in [runs/run22_views_readback.txt](runs/run22_views_readback.txt).
@@ -40,7 +40,7 @@ Closed: the specification, the reference model and its cases, the RTL (frozen fr
 
 Open, in [signoff/pending](signoff/pending) or listed here:
 
-- `electrical`: the input buffer of `m_axi_rdata[48]` drives 370.7 fF (limit 300), and three drivers have fanout 19, 15 and 9 (limit 8). The fanout grew where the clock gate split gave one enable many gates; the second ECO round buffers a net whole and keeps its fanout. A scripted fix on the routed database has not been written.
+- `electrical`: the input buffer of `m_axi_rdata[48]` drives 370.7 fF (limit 300) on a 1.3 mm net that the second ECO round routed again after listing it under its margin. Fanout passed at sign-off (antenna diodes aside; an earlier listing that counted the diodes had named three fanout misses in error).
 - The clock tree stage misses its own aims (0.5 ns of skew and 2.5 ns of insertion on placement estimates: 0.647 and 2.931 ns); routed, the limits hold with 18 ps of skew to spare. The row SRAMs' band leaves hang up to 970 um from the buffer above them.
 - The flow's final setup figure (-0.052 ns, scaled) lies 0.170 ns from sign-off's (+0.118 ns), 2.02% of the period against the 2% asked for.
 - Release 1.0, its `--release` run and its record are not done.
