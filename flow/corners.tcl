@@ -6,6 +6,16 @@ set corner_views {
     fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# Standard cell Liberty of a view: the copy in the flow's platform folder, which is what
+# sign-off reads. The kit's own copy is a later revision (0.1.4 against 0.1.3) with the same
+# delay tables but pin capacitance ranges, whose upper ends OpenSTA takes for late paths; timed
+# on it, run 22's final stage read 0.170 ns less setup slack than sign-off on the same wires
+# (2.02% of the period), most of it in the loads of the data path. Synthesis and placement
+# keep the kit's copy.
+proc stdcell_liberty {view} {
+    return $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$view.lib
+}
+
 # Read the kit's views, each Liberty into its own corner
 proc read_corners {corners} {
     global kit sram_cells dbu corner_views
@@ -17,7 +27,7 @@ proc read_corners {corners} {
     define_corners {*}$corners
     foreach name $corners {
         lassign [dict get $corner_views $name] cell_view sram_view
-        read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+        read_liberty -corner $name [stdcell_liberty $cell_view]
         foreach cell $sram_cells {
             read_liberty -corner $name $kit/sg13g2_sram/lib/${cell}_$sram_view.lib
         }
@@ -128,7 +138,8 @@ proc scale_spef {spef scaled factor} {
 proc read_scaled_spef {spef {scale {}}} {
     if {$scale eq {}} { set scale $::cap_scale }
     foreach {corner factor} $scale {
-        set scaled [file rootname $spef]_$corner.spef
+        # A name of this process's own, so that two sessions on one extraction do not collide
+        set scaled [file rootname $spef]_${corner}_[pid].spef
         scale_spef $spef $scaled $factor
         read_spef -corner $corner $scaled
         file delete $scaled

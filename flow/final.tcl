@@ -3,8 +3,8 @@ source flow/settings.tcl
 source flow/corners.tcl
 
 read_corners {slow fast}
-read_db $out/5_4_size.odb
-read_sdc $out/5_4_size.sdc
+read_db $out/5_5_elec.odb
+read_sdc $out/5_5_elec.sdc
 routing_setup
 clock_wires
 set reports $out/reports

@@ -36,7 +36,7 @@ define sdc_matches
 	@if grep -E 'WARNING STA-[0-9]+\] .* not found' $(1); then echo "flow: a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: setup synth floorplan global_place place cts global_route detailed_route eco eco_size final ci-flow check-floorplan flow-clean FORCE
+.PHONY: setup synth floorplan global_place place cts global_route detailed_route eco eco_size eco_electrical final ci-flow check-floorplan flow-clean FORCE
 
 setup: $(FLOW_OUT)/cells_approved.txt
 synth: $(FLOW_OUT)/synth.v
@@ -48,6 +48,7 @@ global_route: $(FLOW_OUT)/5_1_grt.odb
 detailed_route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco_size: $(FLOW_OUT)/5_4_size.odb
+eco_electrical: $(FLOW_OUT)/5_5_elec.odb
 final: $(FLOW_OUT)/final.odb
 
 # Set-up: the approved cell list from the kit's Liberty
@@ -130,8 +131,18 @@ $(FLOW_OUT)/5_4_size.odb: $(STAMPS)/eco_size.sum
 		$(OPENROAD) -log $(FLOW_OUT)/logs/extract_eco.log flow/extract.tcl
 	$(FLOW_ENV) ECO_IN=5_3_eco ECO_OUT=5_4_size $(OPENROAD) -log $(FLOW_OUT)/logs/eco_size.log flow/eco_size.tcl
 
+# Third round on the second round's extracted wires: fanout as sign-off counts it, and the
+# drivers of pins near a slew or capacitance limit
+$(STAMPS)/eco_electrical.sum: flow/eco_electrical.tcl flow/spef_drop.py flow/extract.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_4_size.odb FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/5_5_elec.odb: $(STAMPS)/eco_electrical.sum
+	$(FLOW_ENV) EXTRACT_DB=$(FLOW_OUT)/5_4_size.odb EXTRACT_SPEF=$(FLOW_OUT)/5_4_size.spef \
+		$(OPENROAD) -log $(FLOW_OUT)/logs/extract_size.log flow/extract.tcl
+	$(FLOW_ENV) ECO_IN=5_4_size ECO_OUT=5_5_elec $(OPENROAD) -log $(FLOW_OUT)/logs/eco_electrical.log flow/eco_electrical.tcl
+
 # Final database, DEF, netlist and extracted timing
-$(STAMPS)/final.sum: flow/final.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_4_size.odb FORCE
+$(STAMPS)/final.sum: flow/final.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_5_elec.odb FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/final.odb: $(STAMPS)/final.sum

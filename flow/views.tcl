@@ -34,7 +34,7 @@ if {$mode eq "func"} { file delete -force $liberty }
 # Read the kit's views at this corner
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty [stdcell_liberty $corner]
 foreach cell $sram_cells {
     read_lef $kit/sg13g2_sram/lef/$cell.lef
     read_liberty $kit/sg13g2_sram/lib/${cell}_[dict get $sram_corners $corner].lib

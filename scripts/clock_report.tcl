@@ -1,5 +1,6 @@
 # Clock arrival report of one corner
 source flow/settings.tcl
+source flow/corners.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/vdec/final.odb"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "build/vdec/final.spef"}]
@@ -27,7 +28,7 @@ foreach path [list $database $spef $sdc] {
 puts "clock_report: corner $corner, reading $database"
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty [stdcell_liberty $corner]
 foreach cell $sram_cells {
     read_lef $kit/sg13g2_sram/lef/$cell.lef
     read_liberty $kit/sg13g2_sram/lib/${cell}_[dict get $sram_corners $corner].lib

@@ -1,6 +1,7 @@
 # Hand-off view read-back
 
 source flow/settings.tcl
+source flow/corners.tcl
 
 set top $::env(TOP)
 set views $::env(VIEWS_DIR)
@@ -207,7 +208,7 @@ close $handle
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty [stdcell_liberty $corner]
 read_liberty $liberty
 read_verilog $top_verilog
 link_design soc_top
