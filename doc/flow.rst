@@ -40,13 +40,16 @@ Stages
      - Routes up to Metal5 with a fixed seed, checks antennas on the real wires, and writes ``5_2_route.odb``.
    * - ECO
      - ``flow/extract.tcl``, ``flow/eco.tcl``
-     - Extracts ``5_2_route.spef`` in a session of its own, then repairs the routed database on those parasitics: splits clock buffers with more than 8 loads, delays an SRAM clock that leads its interface registers by more than 0.22 ns, takes the antenna diodes off, moves leaf clock buffers that stand more than 100 um from their sinks, repairs slew, capacitance, setup and hold, legalizes the new and resized cells around the others, routes the touched nets again, repeats antenna repair up to three times, fills, and writes ``5_3_eco.odb``.
+     - Extracts ``5_2_route.spef`` in a session of its own, then repairs the routed database on those parasitics: splits clock buffers with more than 8 loads, delays an SRAM clock that leads its interface registers by more than 0.22 ns, takes the antenna diodes off, repairs slew, capacitance, setup and hold, legalizes the new and resized cells around the others, routes the touched nets again, repeats antenna repair up to three times, fills, and writes ``5_3_eco.odb``.
    * - Second ECO round
      - ``flow/extract.tcl``, ``flow/eco_size.tcl``, ``flow/spef_drop.py``
      - Extracts ``5_3_eco.spef``, then, on those wires, sizes up or buffers at the driver every net over a slew or capacitance limit or on a path near the setup limit, repairs setup by sizing only and hold with delay cells, routes the touched nets again, and writes ``5_4_size.odb``.
+   * - Third ECO round
+     - ``flow/extract.tcl``, ``flow/eco_electrical.tcl``, ``flow/spef_drop.py``
+     - Extracts ``5_4_size.spef``, then splits every signal net with more than 8 loads (antenna diodes aside) by the location of its loads, sizes up or buffers the driver of every pin within 10% of its slew or capacitance limit, repairs hold, routes the touched nets again, and writes ``5_5_elec.odb``. With nothing to change it writes the database unchanged.
    * - Final
      - ``flow/final.tcl``
-     - Reads ``5_4_size.odb``, connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
+     - Reads ``5_5_elec.odb``, connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
    * - GDS
      - ``flow/stream_gds.py``
      - Streams ``final.def`` with the kit's own cell and SRAM layouts into ``final.gds`` and checks the result against the DEF: instances by cell, vias, wire length by layer, the die, and a label on every pin.
@@ -137,7 +140,7 @@ The ECO repairs what the extracted parasitics show and the estimates before rout
 - Clock buffers that drive more than 8 pins are split into two of the same cell, half the loads each, because the kit's fanout limit binds clock nets too and the tree builder left a few gated branches at 16.
 - Each SRAM clock is measured against the earliest of its interface registers (found by timing arcs, as the clock tree check finds them). While it leads by more than 0.22 ns, a ``sg13g2_buf_2`` is put in front of its pin, outside the halo. Run 15 ended with ``row0`` 0.268 ns ahead.
 - Every antenna diode is taken off before repair. Repair buffers a net's loads but leaves its diode on the driver's side, so in run 15 a drive-1 flop kept the whole 1 mm wire to a diode beside the far load (0.24 pF). The antenna rounds after routing put back the diodes that the new wires need.
-- A leaf clock buffer more than 100 um from the centre of its sinks is moved there. In run 15 a leaf of ``u_ovl.high_gclk`` stood across the ``row2`` SRAM from its registers and gave 426 ps of clock slew.
+- Leaf clock buffers stay where the tree stage put them. Up to run 20 a leaf buffer more than 100 um from its sinks was moved to them; that left long wires above the moved buffers (run 16), and in run 22 the router found no access point on three of them (DRT-0073). The tree stage now keeps leaves within their sinks by splitting the clock gates.
 - Timing runs on the extracted parasitics at both corners, scaled as sign-off scales them (see the correlation section). Every net is first estimated from placement and the extraction read over it, so that a net that repair changes is timed on a placement estimate rather than on no wire at all (EST-0027). The estimate is made after the edits above, because an edit made while it is active stops repair (EST-0104).
 - Repair then fixes slew and capacitance, setup with the test controls held, and hold with them free, ``scan_in`` included (the functional constraints take it off hold checks, the shift mode checks it).
 - Cells whose place and master did not change are locked while the legalizer places the new and resized ones, then freed. Every net on a new, resized or moved cell, every split clock net and every net that had a diode loses its wires, and the router routes them again with the same seed. Antenna repair and routing then repeat up to three times.
@@ -156,10 +159,22 @@ Second ECO round: sizing on the extracted wires
 - Setup is repaired by sizing only (no buffering, cloning, pin swap, removal or sizing down) with a margin of 0.2 ns, and hold with delay cells, as in the first round.
 - Unchanged cells are locked while the new and resized ones are legalized, the touched nets are routed again, and antenna repair and fill follow as in the first round.
 
+Third ECO round: the electrical limits
+--------------------------------------
+
+``flow/eco_electrical.tcl`` (make target ``eco_electrical``, checkpoint ``5_5_elec``) extracts ``5_4_size`` and treats what the second round leaves or makes:
+
+- Fanout is counted on every signal net as sign-off counts it, without antenna diodes. Sign-off judges the nets that switch in its modes; the kit's limit of 8 binds the others too, such as the test enables of the clock gates, which both modes hold constant and which had up to 46 loads in run 22. A net over the limit keeps its most critical loads (least setup slack) on its driver, and the rest go, in groups of at most 8 cut along the longer side of their spread, to a ``sg13g2_buf_2`` (``_4`` where the group spans over 300 um) at the middle of each group, so that the driver keeps at most 8 loads.
+- Every pin within 10% of its slew or capacitance limit at either corner, read with a tenth more capacitance than sign-off's scale, has its driver sized up to a drive whose limit holds the load with a third to spare (the kit's limit is 300 fF a unit of drive); a driver that cannot be sized (a port, an SRAM output, a cell at its largest) gets a buffer, half-way along a net with one load and beside the driver otherwise. In run 22 the input buffer of ``m_axi_rdata[48]``, a drive-1 cell on a 1.3 mm net, read 244 fF before the second round, under that round's margin, and 371 fF after the round had routed again round its own changes.
+- Hold is repaired with delay cells as in the other rounds, setup is not repaired: only loads that are not the most critical move behind a buffer, and sizing up speeds the driver.
+- New and resized cells are legalized around the locked others, the touched nets are routed again, and the round counts fanout once more on the result and stops if a signal net is still over 8.
+
 Correlation with sign-off
 -------------------------
 
 The flow extracts with the platform's rules and times both corners on that one extraction. Sign-off extracts with the same rules, sets its own via resistances, and scales the wire capacitance by corner: its SPEF files carry ``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF`` at the fast one (maximum and minimum RC). On run 18 the flow read +0.227 ns of setup at the slow corner and sign-off -0.113 ns; the worst sign-off path (``u_cmd.rd_hot[4]_reg`` to ``hdr[98]_reg``, a chain of drive-1 cells) read +0.335 ns in the flow, and its nets 10 to 11% more capacitance at sign-off. Reading the flow's extraction with the same two scale factors, in a separate OpenROAD session on run 18's final database, gave -0.229 ns of setup at the slow corner and +0.032 ns of hold at the fast one, against sign-off's -0.113 and +0.056 ns: pessimistic by about 0.1 ns, where nominal capacitance was optimistic by 0.34 ns. From run 20 on, the second ECO round reads the scaled extraction, and from run 22 on the first round and the final report read it too (``read_scaled_spef`` in ``flow/corners.tcl``).
+
+Run 22's final stage still read 0.170 ns less setup slack than sign-off (-0.052 against +0.118 ns, 2.02% of the period) on the same worst path, ``u_ovl.copy_valid_reg`` to ``u_ovl.edge_rows[106]_reg``: its loads were 2 to 4% larger in the flow, and its data path 0.115 ns longer. The cause is the standard cell Liberty. The flow read the kit's copy, revision 0.1.4, and sign-off reads the copy in the ORFS platform folder, revision 0.1.3. Their delay tables are the same, but 0.1.4 gives each input pin a capacitance range, whose upper end OpenSTA takes on late paths (``sg13g2_buf_1`` A: 2.29 fF against 2.15). From the tree stage on, the flow reads the platform's copy (``stdcell_liberty`` in ``flow/corners.tcl``), as do the hand-off views and their read-back; synthesis and placement keep the kit's copy, which the approved cell list is read from. The SRAM views are the kit's in both.
 
 The second round lists electrical nets with a fifth more capacitance because its own buffers and legalization lengthen neighbouring nets. In run 20 it listed 130 nets and changed none of the 17 pins that sign-off found over a limit. Read with the flow's scaled extraction, none of those pins was over its limit before the round, and all were after it: a write data net grew from 158 to 200 fF, an SRAM data input from 54 to 83 fF, and ``u_mc.win_rdata[64]_reg/Q`` from 254 to 332 fF. The flow reads the same Liberty limits as sign-off (the kit's SRAM views, whose ``A_DOUT`` limit is 64 fF, and the cells' 2.507 ns and 300 fF defaults), and on run 20's final database its scaled extraction lists exactly sign-off's pins.
 
@@ -191,6 +206,12 @@ Repair margins and sizing rules
    * - Electrical listing in the second round
      - capacitance x1.2 over sign-off's scale
      - The round's own changes lengthened neighbouring nets by up to half in run 20.
+   * - Electrical listing in the third round
+     - capacitance x1.1 over sign-off's scale; driver sized for 1.43 times its load
+     - The third round changes few nets, so its own rerouting moves little; a driver sized with that much to spare keeps its limit if the net is routed again longer.
+   * - Fanout
+     - at most 8 loads on every signal net, antenna diodes aside
+     - The kit's Liberty limit, which sign-off checks on nets that switch; the third round applies it to the constant test nets as well.
    * - Drive-16 cells
      - clock tree only
      - The approved cell list allows them on the tree alone.
@@ -251,8 +272,8 @@ The top-level Makefile includes ``flow/flow.mk``. Run the targets from the repos
      - Runs through global placement and then the floorplan check on ``3_1_global.odb``.
    * - ``make check-floorplan``
      - Runs the floorplan check on ``CHECK_DB`` (default ``build/vdec/3_place.odb``).
-   * - ``make cts``, ``make global_route``, ``make detailed_route``, ``make eco``, ``make eco_size``, ``make final``
-     - ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_eco.odb``, ``5_4_size.odb`` and ``final.odb`` with ``final.def``, ``final.v`` and ``final.spef``.
+   * - ``make cts``, ``make global_route``, ``make detailed_route``, ``make eco``, ``make eco_size``, ``make eco_electrical``, ``make final``
+     - ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_eco.odb``, ``5_4_size.odb``, ``5_5_elec.odb`` and ``final.odb`` with ``final.def``, ``final.v`` and ``final.spef``.
    * - ``make picture``
      - ``runs/final.png`` of the routed block and ``runs/final_zoom.png``, a window at the west end of the ``row2`` SRAM.
    * - ``make gds``, ``make views``
