@@ -1,15 +1,15 @@
 name,figure,value
 vdec,bench_mb_cycles,253
-vdec,cell_area_um2,2.11069e+06
+vdec,cell_area_um2,2.10429e+06
 vdec,core_area_um2,4.99522e+06
 vdec,die_area_um2,5.09454e+06
-vdec,excepted_endpoints,9120
+vdec,excepted_endpoints,9112
 vdec,exceptions,24
-vdec,hold_slack_ns,0.054041
+vdec,hold_slack_ns,0.047416
 vdec,max_delays_ns,55.935
 vdec,period_ns,8.417
-vdec,power_mw,153.098
-vdec,setup_slack_ns,0.117732
+vdec,power_mw,152.983
+vdec,setup_slack_ns,0.122624
 vdec,synth_cells,94172
-vdec,timed_endpoints,73014
-vdec,wire_length_um,6.83979e+06
+vdec,timed_endpoints,73010
+vdec,wire_length_um,6.84277e+06
