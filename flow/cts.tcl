@@ -1,6 +1,7 @@
 # Clock trees and repair after them
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/trim_delay_buffers.tcl
 
 read_corners {slow fast}
 read_db $out/3_place.odb
@@ -114,6 +115,14 @@ clock_tree_synthesis \
     -distance_between_buffers $buffer_distance \
     -repair_clock_nets
 set_dont_use [dont_use_list]
+
+# Collapse the gated subtrees of at most 8 registers and take out the delay buffers that
+# only make the clock later (flow/trim_delay_buffers.tcl). On run 28's tree-stage database
+# the two took the latest clk_core pin from 3.253 to 3.113 ns and the skew from 0.614 to
+# 0.474 ns (placement estimate, slow corner; run 29 probe), with 458 leaf and 84 delay
+# buffers fewer.
+collapse_gated_leaves sg13g2_buf_8
+trim_delay_buffers
 
 # Give each register that the builder hung straight on a branch net a leaf buffer of its
 # own, of the same cell as the leaf buffers beside it, at the register. The builder leaves
