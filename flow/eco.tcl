@@ -101,6 +101,28 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     for {set step 0} {$step < 2} {incr step} {
         set lead [sram_lead $sram]
         puts [format "eco: %s leads its earliest interface register by %.3f ns" [$sram getName] $lead]
+        # An SRAM clocked after an interface register moves one level up the tree, onto the
+        # net above the buffer that drives it (run 29, routed: row2 0.104 ns late, where the
+        # tree stage's estimate had it 0.138 ns ahead)
+        if {$lead < 0.0} {
+            set pin [$sram findITerm A_CLK]
+            set clock_net [$pin getNet]
+            set driver ""
+            foreach iterm [$clock_net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} break
+            set upper [[$driver findITerm A] getNet]
+            set fanout 0
+            foreach iterm [$upper getITerms] { if {[$iterm isInputSignal]} { incr fanout } }
+            if {$fanout >= 8} {
+                puts "eco: [$sram getName] stays, [$upper getName] already drives $fanout pins"
+                break
+            }
+            $pin disconnect
+            $pin connect $upper
+            lappend split_nets $clock_net $upper
+            puts "eco: [$sram getName] clock pin moved from [$clock_net getName] to [$upper getName]"
+            continue
+        }
         if {$lead <= 0.22} break
         set pin [$sram findITerm A_CLK]
         set clock_net [$pin getNet]
