@@ -12,13 +12,13 @@ The picture shows the routed design of run 24, release 1.1 (`make picture`), dra
 |---|---|---|---|---|---|---|
 | 1.0 | run 23 | 21a1d12 | `SIGNOFF PASS` | `SIGNOFF PASS` | clock tree check failed (`clk_core` skew 0.611 ns against 0.6) | 153.0 mW |
 | 1.1 | run 24 | 3ebd8ed | `SIGNOFF PASS` | `SIGNOFF PASS` | all pass | 153.7 mW |
-| 1.2 | not built yet | | | | | goal 130 mW |
+| 1.2 | not released: run 29 (b83e7cc) was stopped in its ECO rounds, see below | | | | clock tree check failed after detailed routing (`clk_core` insertion 3.214 ns, skew 0.819 ns, `row2` SRAM 0.081 ns late) | goal 130 mW; 93.6 mW at the tree stage (estimate) |
 
 Each release builds from its commit with `make signoff`. The table of targets below is that of **release 1.1**, the signed-off build.
 
 **Release 1.1** is the build of run 24: `make signoff` in a clean clone of commit 3ebd8ed (RTL frozen at 89a5844), `build/` linked to an empty folder, every stage on 8 threads, in one go from synthesis to the own checks. Its sign-off run ended **`SIGNOFF PASS`** (28 checks passed, 6 not applicable; [runs/run24_signoff.txt](runs/run24_signoff.txt)), and `signoff run signoff/vdec.toml --release --out build/signoff/release` on the same build ended **`SIGNOFF PASS`** (29 passed; `lock` not applicable in the clone, which has no locked limits beside it, and passing in the repository; [runs/run24_release.txt](runs/run24_release.txt)); signoff/pending is empty. Every one of the project's own checks passed ([runs/run24_own_checks.txt](runs/run24_own_checks.txt)), so `make signoff` exited without error.
 
-**Main, toward release 1.2**, is not signed off. It carries three changes against release 1.1, none of them yet through a full build: the power goal of 130 mW in signoff/vdec.toml, a clock tree with drive-4 leaf and drive-8 branch buffers and no dummy loads (2c062b2), and the clock gating of idle registers (14c6f22, doc/clock_gating.rst, reviewed as in doc/design_review.rst). With the workload's activity at the tree stage (`scripts/stage_power.sh`), release 1.1 reads 155.2 mW, the new tree 129.1 mW and the new tree with the gated RTL 96.4 mW; the last misses the clock tree's insertion limit on placement estimates (3.253 ns). [runs/run26_tree_power.rst](runs/run26_tree_power.rst) has the figures.
+**Main, toward release 1.2**, is not signed off. Against release 1.1 it carries the power goal of 130 mW in signoff/vdec.toml, a clock tree with drive-4 leaf and drive-8 branch buffers and no dummy loads (2c062b2), the clock gating of idle registers (14c6f22, doc/clock_gating.rst, reviewed as in doc/design_review.rst), a clean-up after the tree builder that collapses gated subtrees of at most 8 registers and removes the builder's delay buffers that only make the clock later (b83e7cc, flow/trim_delay_buffers.tcl), and an ECO step that moves an SRAM clock pin up the tree when the SRAM is clocked after an interface register (7152906). With the workload's activity at the tree stage (`scripts/stage_power.sh`, typical corner, placement estimate) release 1.1 reads 155.2 mW, the new tree 129.1 mW and the gated design with the clean-up 93.6 mW (run 29). Run 29, `make signoff` of b83e7cc in a clean clone, routed without overflow, but the own clock tree check on its routed database before the ECO rounds reads `clk_core` insertion 3.214 ns and skew 0.819 ns (limits 2.7 and 0.6) with `row2.macro` clocked 0.081 ns after an interface register, against 3.111 and 0.468 ns on the tree stage's estimate. The causes found are a chain of five delay buffers (0.55 ns) that the tree builder puts at the root of the free registers' tree to balance the gated tree, and slow drive-4 leaves in the channels of the row SRAMs; tree variants judged at global route did not mend the spread ([runs/run30_tree_experiments.rst](runs/run30_tree_experiments.rst)). Run 29 was stopped in its second ECO round, before sign-off, because it could not end within the working time left; no sign-off power of the gated design exists yet. [runs/run26_tree_power.rst](runs/run26_tree_power.rst) and [runs/run29_tree_probe.rst](runs/run29_tree_probe.rst) have the tree-stage figures.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -52,10 +52,12 @@ Closed: the specification, the reference model and its cases, the testbench with
 
 Open:
 
-- Release 1.2 and the power goal of 130 mW. The RTL changed after its freeze for the clock gating (14c6f22): the bench passes all twelve runs at 253 cycles a macroblock, coverage and mutants pass their bars, and `make gating-equiv` proves the gated RTL equal to release 1.1's with every gate as a wire. It has not been through the flow beyond the tree stage, where `clk_core` insertion reads 3.253 ns on estimates (limit 2.7 ns routed); the tree stage must copy fewer gates and keep the gated branches shallower.
+- Release 1.2 and the power goal of 130 mW. The RTL changed after its freeze for the clock gating (14c6f22): the bench passes all twelve runs at 253 cycles a macroblock, coverage and mutants pass their bars, and `make gating-equiv` proves the gated RTL equal to release 1.1's with every gate as a wire. Its tree stage reads 93.6 mW, but after detailed routing (run 29) the clock tree misses its limits: `clk_core` insertion 3.214 ns and skew 0.819 ns. The tree needs the root delay chain of the free registers' tree replaced by a balance of the gated and free trees, and the row SRAMs' channel leaves built along the channels; no full build of the gated design has reached sign-off.
+- The ECO step for a late SRAM clock pin (7152906) moved `row2.macro` up one level on run 29's routed database and read a 0.173 ns lead in the same session; the routed and extracted result of that step has not been read.
+- Release 1.1's power by class is known from its tree stage (runs/run25_power_cts.txt), not from sign-off's per-instance report: no sign-off build of release 1.1 was repeated to read its power/instances.tsv. scripts/power/signoff_breakdown.py (sign-off's per-instance power by the classes of scripts/stage_power.sh) and scripts/integration_tables.py (the integration notes' tables from a release build) are written for release 1.2 and have not yet run on a sign-off build; both were seen to stop on a missing report.
 - Four mutants survive on the gated RTL (listed in doc/clock_gating.rst). The testbench is held as released, so no test was added for them.
 - The clock gates' own branches still use `sg13g2_buf_16`, because the tree builder names no other buffer for them; sizing them after the builder put the skew over its limit (run 26).
-- The clock tree stage misses its own aims (0.5 ns of skew and 2.5 ns of insertion on placement estimates: 0.531 and 2.879 ns in run 24); the routed figures of release 1.1 meet their limits.
+- The clock tree stage misses its own aims (0.5 ns of skew and 2.5 ns of insertion on placement estimates: 0.531 and 2.879 ns in run 24); the routed figures of release 1.1 meet their limits. With the gated design the placement estimate no longer bounds the routed figures (run 29: 3.111 ns estimated, 3.214 ns routed), so tree changes are to be judged at global route.
 - `drc` runs the kit's main deck only (`decks.extra_rules = false`); signoff/vdec_extra_drc.toml runs the extra rules on their own, and they have not run to their end on this block. The density rules are not checked and no metal fill is drawn.
 - The worst setup and hold paths of each mode and the final utilization are to be read from the release build of 1.2; the integration notes keep run 23's tables.
 - The IR figure feeds every TopMetal2 pin as an ideal source, because the SoC's bump plan is not known, so it understates the drop.
