@@ -40,7 +40,7 @@ Stages
      - Routes up to Metal5 with a fixed seed, checks antennas on the real wires, and writes ``5_2_route.odb``.
    * - ECO
      - ``flow/extract.tcl``, ``flow/eco.tcl``
-     - Extracts ``5_2_route.spef`` in a session of its own, then repairs the routed database on those parasitics: splits clock buffers with more than 8 loads, delays an SRAM clock that leads its interface registers by more than 0.22 ns, takes the antenna diodes off, repairs slew, capacitance, setup and hold, legalizes the new and resized cells around the others, routes the touched nets again, repeats antenna repair up to three times, fills, and writes ``5_3_eco.odb``.
+     - Extracts ``5_2_route.spef`` in a session of its own, then repairs the routed database on those parasitics: splits clock buffers with more than 8 loads, delays an SRAM clock that leads its interface registers by more than 0.22 ns and moves one that lags them one level up the tree, takes the antenna diodes off, repairs slew, capacitance, setup and hold, legalizes the new and resized cells around the others, routes the touched nets again, repeats antenna repair up to three times, fills, and writes ``5_3_eco.odb``.
    * - Second ECO round
      - ``flow/extract.tcl``, ``flow/eco_size.tcl``, ``flow/spef_drop.py``
      - Extracts ``5_3_eco.spef``, then, on those wires, sizes up or buffers at the driver every net over a slew or capacitance limit or on a path near the setup limit, repairs setup by sizing only and hold with delay cells, routes the touched nets again, and writes ``5_4_size.odb``.
@@ -142,7 +142,7 @@ ECO on the routed database
 The ECO repairs what the extracted parasitics show and the estimates before routing did not. Its steps, in order, each with the reason that a run gave for it:
 
 - Clock buffers that drive more than 8 pins are split into two of the same cell, half the loads each, because the kit's fanout limit binds clock nets too and the tree builder left a few gated branches at 16.
-- Each SRAM clock is measured against the earliest of its interface registers (found by timing arcs, as the clock tree check finds them). While it leads by more than 0.22 ns, a ``sg13g2_buf_2`` is put in front of its pin, outside the halo. Run 15 ended with ``row0`` 0.268 ns ahead.
+- Each SRAM clock is measured against the earliest of its interface registers (found by timing arcs, as the clock tree check finds them). While it leads by more than 0.22 ns, a ``sg13g2_buf_2`` is put in front of its pin, outside the halo. Run 15 ended with ``row0`` 0.268 ns ahead. Where the SRAM is clocked after an interface register, its clock pin moves to the net above the buffer that drives it, if that net drives fewer than 8 pins: in run 29 the routed ``row2.macro`` was 0.104 ns late (the tree stage's estimate had it 0.138 ns ahead), and on that database the move read a 0.173 ns lead in the same session, before the touched nets were routed again; the routed result has not been read.
 - Every antenna diode is taken off before repair. Repair buffers a net's loads but leaves its diode on the driver's side, so in run 15 a drive-1 flop kept the whole 1 mm wire to a diode beside the far load (0.24 pF). The antenna rounds after routing put back the diodes that the new wires need.
 - Leaf clock buffers stay where the tree stage put them. Up to run 20 a leaf buffer more than 100 um from its sinks was moved to them; that left long wires above the moved buffers (run 16), and in run 22 the router found no access point on three of them (DRT-0073). The tree stage now keeps leaves within their sinks by splitting the clock gates.
 - Timing runs on the extracted parasitics at both corners, scaled as sign-off scales them (see the correlation section). Every net is first estimated from placement and the extraction read over it, so that a net that repair changes is timed on a placement estimate rather than on no wire at all (EST-0027). The estimate is made after the edits above, because an edit made while it is active stops repair (EST-0104).
