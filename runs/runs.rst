@@ -289,7 +289,7 @@ Every run of the flow that decided something is listed here, in order, with a re
      -
    * - 29
      - 14c6f22, flow b83e7cc
-     - ``make signoff`` in a clean clone, stopped in the second ECO round: tree stage 93.6 mW; routed ``clk_core`` insertion 3.214 ns, skew 0.819 ns
+     - ``make signoff`` in a clean clone, stopped in the third ECO round: tree stage 93.6 mW; routed ``clk_core`` insertion 3.214 ns, skew 0.819 ns
      -
      -
      -
