@@ -124,7 +124,7 @@ Clock tree
 
 Before the tree is built, every clock gate (``sg13g2_slgcp_1``) whose sinks spread over 300 um, counted as the half perimeter of their box, is split into one gate per group of nearby sinks. The groups are cut along the longer side of the box at the widest gap between sinks, or at the median where no gap is wider than a quarter of the span, until each group lies within 300 um. Every copy takes the gate's clock, enable and test enable, and every gate is then placed at the centre of its sinks. The tree builder spreads the leaves of a gated net evenly over the box of its sinks and fills each leaf to eight, so where the sinks lie in distant clumps a leaf reaches across the die: in run 20 one leaf of ``u_ovl.high_gclk`` had its seven registers 1.5 mm apart and gave 373 ps of clock slew at sign-off, and 50 leaves with registers spanned over 300 um. On run 21's placement the split made 298 copies of the 108 gates, and no leaf that drives registers spans over 300 um except where an SRAM clock pin hangs on it. Equivalence proves the copies as enables. The enable nets gain the copies as loads, and repair after global routing buffers them to the fanout limit.
 
-Both trees are built by ``clock_tree_synthesis`` from the placed database. The leaves are clusters of at most 8 sinks within 60 um, because the kit's Liberty limits fanout to 8 on clock nets too, and the trunk has a repeater at most every 200 um. The leaves are ``sg13g2_buf_4`` and the branches ``sg13g2_buf_8``, with ``sg13g2_buf_16`` at the root. Named no leaf or branch buffer, the builder puts its characterization buffer, the largest of the list, at every one of them (run 25: 3,988 ``sg13g2_buf_16`` drawing 64.4 mW of the workload's 155.2 mW at the tree stage). Dummy loads are left out (``-dont_use_dummy_load``), because they changed the skew by 1 ps and cost 1.7 mW (run 26). The branches below each clock gate still take the root buffer. Only the tree may use ``sg13g2_buf_16``.
+Both trees are built by ``clock_tree_synthesis`` from the placed database. The leaves are clusters of at most 8 sinks within 60 um, because the kit's Liberty limits fanout to 8 on clock nets too, and the trunk has a repeater at most every 700 um. The leaves are ``sg13g2_buf_4`` and the trunk and branches ``sg13g2_buf_16``, as is the root. With ``sg13g2_buf_8`` every 200 um (run 29) the trunk from the root to a clock gate was seven buffers of about 0.15 ns each, and the builder's latency balancing delayed every other path to match; on run 29's placement, judged at global route with the arrivals read in the same session, the latest ``clk_core`` pin went from 3.678 to 2.819 ns with ``sg13g2_buf_16`` every 700 um (run 31; 3.085 ns at 400 um, and at 1000 um the tree stage's estimate alone read 3.058 ns). Named no leaf or branch buffer, the builder puts its characterization buffer, the largest of the list, at every one of them (run 25: 3,988 ``sg13g2_buf_16`` drawing 64.4 mW of the workload's 155.2 mW at the tree stage). Dummy loads are left out (``-dont_use_dummy_load``), because they changed the skew by 1 ps and cost 1.7 mW (run 26). The branches below each clock gate still take the root buffer. Only the tree may use ``sg13g2_buf_16``.
 
 Two clean-ups follow the builder (``flow/trim_delay_buffers.tcl``). First, the builder gives every gated net a root buffer with leaf buffers below it, even where all of the gate's registers fit on one leaf: each gated subtree of at most 8 registers, whose leaves drive only registers, becomes one ``sg13g2_buf_8`` that drives the registers itself. Second, the builder balances each gated subtree against the free registers with its own delay model and chains ``sg13g2_buf_16`` delay buffers (``delaybuf_*``) into the trunk; with the gated register transfer level it put 186 of them into ``clk_core``, and five of them (0.56 ns) lay on the path to the latest register (run 28). With propagated clocks and placement parasitics, each delay buffer is taken out, latest first, where every register below it would still be clocked no earlier than the earliest register of its clock, so that the latest arrival falls and the earliest stays. On run 28's tree-stage database the two clean-ups removed 458 leaf and 84 delay buffers and took the latest ``clk_core`` clock pin from 3.253 to 3.113 ns and the skew from 0.614 to 0.474 ns, as the clock tree check measures on a placed database (run 29 probe). A third step, hanging a gate one level higher where its registers were late, was tried in the same probe and made both figures worse (3.161 and 0.603 ns): the gate's wire and load slowed the other sinks of the upper net, so it is not used. Clock nets are routed on Metal3 to Metal5 and estimated as Metal4 before routing, which keeps the trunk off the resistive lower layers.
 

@@ -99,15 +99,22 @@ foreach inst [$block getInsts] {
 # took the tree stage's clock power from 69.0 to 45.3 mW (run 26, every clock pin switching) for
 # 0.11 ns more insertion. Dummy loads are left out: the 728 that the builder added changed
 # the tree stage's skew by 1 ps and cost 1.7 mW.
+#
+# Trunk and branches are drive-16 buffers every 700 um. With drive-8 buffers every 200 um
+# (run 29) the trunk from the root to a clock gate was seven buffers of 0.15 ns, and the
+# latency balancing padded every other path to match. On run 29's placement (run 31, global
+# route, arrivals read in the same session) the latest clk_core pin went from 3.678 to
+# 2.819 ns with 700 um, and to 3.085 ns with 400 um; at 1000 um the tree stage's own
+# estimate already read 3.058 ns, since the long unbuffered branches slow the edges.
 set_dont_use [dont_use_data_only]
 set cluster_size 8
 set cluster_diameter 60
-set buffer_distance 200
+set buffer_distance 700
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_buffer sg13g2_buf_4 \
-    -tree_buf sg13g2_buf_8 \
+    -tree_buf sg13g2_buf_16 \
     -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
