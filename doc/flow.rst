@@ -31,7 +31,7 @@ Stages
 
    * - Clock tree
      - ``flow/cts.tcl``
-     - Splits each clock gate whose sinks spread over 300 um into one gate per group of nearby sinks and stands every gate at its sinks, builds the ``clk_core`` and ``clk_fab`` trees, collapses each gated subtree of at most 8 registers into one buffer, removes the builder's delay buffers that only make the clock later, gives each register that the builder left on a branch net a leaf buffer of its own, hangs each SRAM clock pin above the leaf of its read registers, moves each clock pin whose buffer lies across an SRAM to a buffer of the same tree on its own side, reads the constraints again with propagated clocks, repairs setup with the test controls held and hold with them free, removes rebuffer chains, and writes ``4_cts.odb``.
+     - Splits each clock gate whose sinks spread over 300 um into one gate per group of nearby sinks and stands every gate at its sinks, builds the ``clk_core`` and ``clk_fab`` trees, collapses each gated subtree of at most 8 registers into one buffer, removes the builder's delay buffers that only make the clock later, gives each register that the builder left on a branch net a leaf buffer of its own, hangs each SRAM clock pin above the leaf of its read registers, reads the constraints again with propagated clocks, repairs setup with the test controls held and hold with them free, removes rebuffer chains, and writes ``4_cts.odb``.
    * - Global routing
      - ``flow/global_route.tcl``
      - Routes globally, repairs slew, setup and hold on the routed wires and routes the changed nets again, adds antenna diodes, fills every empty site with ``sg13g2_fill_*`` cells, and writes ``5_1_grt.odb`` with its route guides.
@@ -128,7 +128,7 @@ Both trees are built by ``clock_tree_synthesis`` from the placed database. The l
 
 Two clean-ups follow the builder (``flow/trim_delay_buffers.tcl``). First, the builder gives every gated net a root buffer with leaf buffers below it, even where all of the gate's registers fit on one leaf: each gated subtree of at most 8 registers, whose leaves drive only registers, becomes one ``sg13g2_buf_8`` that drives the registers itself. Second, the builder balances each gated subtree against the free registers with its own delay model and chains ``sg13g2_buf_16`` delay buffers (``delaybuf_*``) into the trunk; with the gated register transfer level it put 186 of them into ``clk_core``, and five of them (0.56 ns) lay on the path to the latest register (run 28). With propagated clocks and placement parasitics, each delay buffer is taken out, latest first, where every register below it would still be clocked no earlier than the earliest register of its clock, so that the latest arrival falls and the earliest stays. On run 28's tree-stage database the two clean-ups removed 458 leaf and 84 delay buffers and took the latest ``clk_core`` clock pin from 3.253 to 3.113 ns and the skew from 0.614 to 0.474 ns, as the clock tree check measures on a placed database (run 29 probe). A third step, hanging a gate one level higher where its registers were late, was tried in the same probe and made both figures worse (3.161 and 0.603 ns): the gate's wire and load slowed the other sinks of the upper net, so it is not used. Clock nets are routed on Metal3 to Metal5 and estimated as Metal4 before routing, which keeps the trunk off the resistive lower layers.
 
-The tree builder splits the sinks by position and does not see the SRAMs. A branch buffer in the channel below a row SRAM may then drive leaves above it. Over an SRAM the macro blocks Metal1 to Metal4, and Metal5, the only free layer there, runs horizontally, so such a clock wire goes round the end of the macro (run 31: 0.48 ns from a branch buffer in the ``row1``/``row2`` channel to a leaf above ``row2.macro``, whose registers were the latest of ``clk_core``). ``flow/macro_crossings.tcl`` therefore moves each clock pin whose driving buffer lies across an SRAM (both inside the macro's width, the macro between them) to another buffer of the same tree, below the same clock gate or clock port, that lies on the pin's side, is nearer than the way round, drives fewer than 8 pins and whose output arrives within 0.05 ns of the old driver's on the placement estimate; a pin with no such buffer stays and is named in the log, and a buffer left with no pins is removed. The step runs after the SRAM clock pins are hung and before the clock buffers are legalized. On run 29's placement, judged at global route, it moved 27 pins, left 10 leaves in the ``row0`` channel, and took the latest ``clk_core`` pin from 2.819 to 2.503 ns and the skew from 0.852 to 0.593 ns (run 31, g3); those figures are global route's, not yet a routed database's.
+The tree builder splits the sinks by position and does not see the SRAMs, so a branch buffer in the channel below a row SRAM may drive leaves above it, and the wire goes round the end of the macro: over an SRAM only Metal5 is free, and it runs horizontally. A step that moved each such clock pin to a buffer of the same tree on its own side was tried (run 31): at global route it took the latest ``clk_core`` pin from 2.819 to 2.503 ns and the skew from 0.852 to 0.593 ns, but after detailed routing (run 33) it read 2.276 ns and 0.602 ns against 2.290 and 0.590 ns without it (run 32), so it is not used. The registers of the row SRAM channels remain the latest ``clk_core`` pins after routing.
 
 The tree builder hangs a register that it could not cluster straight on the branch net above the leaves, often beside a dummy load inverter (``clkload``). Such a register is clocked one leaf buffer earlier than the registers around it. In run 23 such registers were the earliest of ``clk_core`` after routing (from 1.974 ns, where almost all registers are clocked at 2.04 ns or later), and the ``win1`` and ``bp1`` SRAM clock pins, which must lead their interface registers (``bp1.rdata[0]_reg`` was one of the lone ones), had been moved one level further up after them, to 1.862 and 1.868 ns: 0.611 ns of skew against 0.6. After the tree is built, the stage therefore gives each register that sits on a net which also drives tree buffers a leaf buffer of its own, of the same cell as the leaf buffers beside it and at the register. On run 23's placement this gave 37 registers a leaf buffer: the earliest ``clk_core`` register moved from 1.98 to 2.10 ns at the tree stage's estimate, ``win1`` and ``bp1`` stayed one buffer above their read leaf (leads 0.091 and 0.108 ns), and setup and hold after repair were unchanged (+0.013 and +0.049 ns). Measured as the clock tree check measures on a placed database, the skew fell from 0.647 to 0.531 ns; insertion stays at 2.879 ns, set by the ``row0`` read registers.
 

@@ -2,7 +2,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/trim_delay_buffers.tcl
-source flow/macro_crossings.tcl
 
 read_corners {slow fast}
 read_db $out/3_place.odb
@@ -220,11 +219,6 @@ foreach sram $srams {
     [$sram findITerm A_CLK] connect $parent
 }
 
-# Hang clock pins whose buffer lies across an SRAM on a buffer of the same tree on their own
-# side (flow/macro_crossings.tcl). On run 29's placement with this tree, judged at global
-# route, the latest clk_core pin went from 2.819 to 2.462 ns and the skew from 0.852 to
-# 0.549 ns (run 31).
-reparent_macro_crossings
 # Legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement

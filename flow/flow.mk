@@ -92,7 +92,7 @@ $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sum
 	$(call sdc_matches,$(FLOW_OUT)/logs/place.log)
 
 # Clock trees, then repair on propagated clocks at both corners
-$(STAMPS)/cts.sum: flow/cts.tcl flow/trim_delay_buffers.tcl flow/macro_crossings.tcl flow/corners.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_OUT)/3_place.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/trim_delay_buffers.tcl flow/corners.tcl flow/settings.tcl $(SDC_FUNC) $(FLOW_OUT)/3_place.odb FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sum

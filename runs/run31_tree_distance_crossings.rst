@@ -44,7 +44,7 @@ flow/macro_crossings.tcl moves each clock pin whose driving buffer lies across a
    g1: nearest buffer of the tree, any way    1.889   2.228    2.675   0.785    37, 0
    g2: only a buffer nearer than the way round 1.913  2.255    2.462   0.549    27, 10
 
-g1 moved the ``row0`` channel's leaves to a buffer 1.3 mm away on the same side (``row0.rdata[53]_reg`` 2.674 ns) and moved the top of the free registers' ``row1`` branch onto a leaf of the clock gates' tree, which clocked ``row1.macro`` at 1.889 ns; g2 takes only buffers nearer than the way round. The 10 pins left in g2 are leaves in the ``row0`` channel with no such buffer; the ``row0`` registers are g2's latest pins (2.462 ns). g2 went into flow/cts.tcl, after the SRAM clock pins are hung and before the clock buffers are legalized; g3 is that flow from the placement (below).
+g1 moved the ``row0`` channel's leaves to a buffer 1.3 mm away on the same side (``row0.rdata[53]_reg`` 2.674 ns) and moved the top of the free registers' ``row1`` branch onto a leaf of the clock gates' tree, which clocked ``row1.macro`` at 1.889 ns; g2 takes only buffers nearer than the way round. The 10 pins left in g2 are leaves in the ``row0`` channel with no such buffer; the ``row0`` registers are g2's latest pins (2.462 ns). g2 was then put into flow/cts.tcl (commit 4c487d1), after the SRAM clock pins are hung and before the clock buffers are legalized; g3 is that flow from the placement (below).
 
 .. code-block:: text
 
@@ -52,4 +52,17 @@ g1 moved the ``row0`` channel's leaves to a buffer 1.3 mm away on the same side 
                                               max ns  skew ns  buffers           max ns  skew ns  latest pins
    g3: flow/cts.tcl of f2 with the repair     2.620   0.597    3,675             2.503   0.593    row0 registers
 
-In g3 the repair moved the same 27 pins and left the same 10, the SRAM leads on the estimate lie between 0.004 ns (``row2``) and 0.177 ns (``bp2``), and the SRAM clock pins at global route between 2.030 ns (``row1``) and 2.114 ns (``row2``), every one before the earliest register (1.910 ns is a gated register of ``u_ovl``, not an SRAM interface register). Global route ended without overflow. g3 has not been routed in detail.
+In g3 the repair moved the same 27 pins and left the same 10, the SRAM leads on the estimate lie between 0.004 ns (``row2``) and 0.177 ns (``bp2``), and the SRAM clock pins at global route between 2.030 ns (``row1``) and 2.114 ns (``row2``), every one before the earliest register (1.910 ns is a gated register of ``u_ovl``, not an SRAM interface register). Global route ended without overflow.
+
+After detailed routing
+----------------------
+
+Run 32 is ``make signoff`` of 0e3d655 (f2) and run 33 ``make signoff`` of 4c487d1 (g3), each in a clean clone on 8 threads; run 33 was stopped after detailed routing, since it could not end within the working time. The own clock tree check on each detailed-routed database with its extraction (``5_2_route.odb``, before the ECO rounds):
+
+.. code-block:: text
+
+   clk_core, slow corner, extracted      min ns  mean ns  max ns  skew ns  SRAM leads ns   earliest / latest pins
+   run 32 (f2)                            1.699   1.969    2.290   0.590    0.062 to 0.154  hdr registers / row1.wdata registers
+   run 33 (g3, with the repair)           1.674   1.965    2.276   0.602    0.082 to 0.154  u_ovl.out1_data[56]_reg / row1.wdata registers
+
+Detailed routing took 0.5 ns off global route's latest pin in both, and the repair's gain at global route did not survive it: the latest pin fell by 14 ps and the earliest by 25 ps, and the skew rose by 12 ps past the limit. The repair was taken out of the flow again and flow/macro_crossings.tcl removed; the registers of the row SRAM channels (``row1.wdata``) are still the latest pins after routing, 0.3 ns after the mean.
