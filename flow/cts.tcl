@@ -218,7 +218,6 @@ foreach sram $srams {
     set parent [[[driver_of $leaf] findITerm A] getNet]
     [$sram findITerm A_CLK] connect $parent
 }
-
 # Legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement
