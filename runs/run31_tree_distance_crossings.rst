@@ -66,3 +66,5 @@ Run 32 is ``make signoff`` of 0e3d655 (f2) and run 33 ``make signoff`` of 4c487d
    run 33 (g3, with the repair)           1.674   1.965    2.276   0.602    0.082 to 0.154  u_ovl.out1_data[56]_reg / row1.wdata registers
 
 Detailed routing took 0.5 ns off global route's latest pin in both, and the repair's gain at global route did not survive it: the latest pin fell by 14 ps and the earliest by 25 ps, and the skew rose by 12 ps past the limit. The repair was taken out of the flow again and flow/macro_crossings.tcl removed; the registers of the row SRAM channels (``row1.wdata``) are still the latest pins after routing, 0.3 ns after the mean.
+
+Run 32's second ECO round (``5_4_size.odb`` with its extraction) reads 1.703 to 2.311 ns, skew 0.608 ns. Its latest pins, ``row1.wdata[57..62]_reg``, are clocked through the clock gate copy ``u_ovl.u_high_cg.u_icg_split2``, which stands at the centre of its registers in the ``row1``/``row2`` channel (2382, 576 um), while the leaf that drives the gate, ``clkbuf_leaf_139_clk_core``, stands above ``row2.macro`` (2204, 901 um): 0.56 ns from the leaf's input to the gate's clock pin, against about 0.2 ns for a leaf elsewhere. The gate's clock wire crosses the macro the way the branch wires above did.
