@@ -12,13 +12,13 @@ The picture shows the routed design of run 24, release 1.1 (`make picture`), dra
 |---|---|---|---|---|---|---|
 | 1.0 | run 23 | 21a1d12 | `SIGNOFF PASS` | `SIGNOFF PASS` | clock tree check failed (`clk_core` skew 0.611 ns against 0.6) | 153.0 mW |
 | 1.1 | run 24 | 3ebd8ed | `SIGNOFF PASS` | `SIGNOFF PASS` | all pass | 153.7 mW |
-| 1.2 | not released: run 29 (b83e7cc) was stopped in its third ECO round, see below | | | | clock tree check failed after detailed routing (`clk_core` insertion 3.214 ns, skew 0.819 ns, `row2` SRAM 0.081 ns late) | goal 130 mW; 93.6 mW at the tree stage (estimate) |
+| 1.2 | not released: run 32 (0e3d655) | 0e3d655 | `SIGNOFF FAIL` (electrical: two clock buffers of `u_itx.u_tp_out.clk_shift_split4` drive 16 pins, limit 8) | `SIGNOFF FAIL` (same) | clock tree check failed (`clk_core` skew 0.610 ns against 0.6); four-state reset failed on the synthesized and final netlists (`m_axi_araddr`, `pix_data` unknown) | 91.0 mW (sign-off `power_mw`, run 32) |
 
 Each release builds from its commit with `make signoff`. The table of targets below is that of **release 1.1**, the signed-off build.
 
 **Release 1.1** is the build of run 24: `make signoff` in a clean clone of commit 3ebd8ed (RTL frozen at 89a5844), `build/` linked to an empty folder, every stage on 8 threads, in one go from synthesis to the own checks. Its sign-off run ended **`SIGNOFF PASS`** (28 checks passed, 6 not applicable; [runs/run24_signoff.txt](runs/run24_signoff.txt)), and `signoff run signoff/vdec.toml --release --out build/signoff/release` on the same build ended **`SIGNOFF PASS`** (29 passed; `lock` not applicable in the clone, which has no locked limits beside it, and passing in the repository; [runs/run24_release.txt](runs/run24_release.txt)); signoff/pending is empty. Every one of the project's own checks passed ([runs/run24_own_checks.txt](runs/run24_own_checks.txt)), so `make signoff` exited without error.
 
-**Main, toward release 1.2**, is not signed off. Against release 1.1 it carries the power goal of 130 mW in signoff/vdec.toml, a clock tree with drive-4 leaf and drive-8 branch buffers and no dummy loads (2c062b2), the clock gating of idle registers (14c6f22, doc/clock_gating.rst, reviewed as in doc/design_review.rst), a clean-up after the tree builder that collapses gated subtrees of at most 8 registers and removes the builder's delay buffers that only make the clock later (b83e7cc, flow/trim_delay_buffers.tcl), and an ECO step that moves an SRAM clock pin up the tree when the SRAM is clocked after an interface register (7152906). With the workload's activity at the tree stage (`scripts/stage_power.sh`, typical corner, placement estimate) release 1.1 reads 155.2 mW, the new tree 129.1 mW and the gated design with the clean-up 93.6 mW (run 29). Run 29, `make signoff` of b83e7cc in a clean clone, routed without overflow, but the own clock tree check on its routed database before the ECO rounds reads `clk_core` insertion 3.214 ns and skew 0.819 ns (limits 2.7 and 0.6) with `row2.macro` clocked 0.081 ns after an interface register, against 3.111 and 0.468 ns on the tree stage's estimate. The causes found are a chain of five delay buffers (0.55 ns) that the tree builder puts at the root of the free registers' tree to balance the gated tree, and slow drive-4 leaves in the channels of the row SRAMs; tree variants judged at global route did not mend the spread ([runs/run30_tree_experiments.rst](runs/run30_tree_experiments.rst)). Run 29 was stopped in its third ECO round, before sign-off, because it could not end within the working time left; no sign-off power of the gated design exists yet. [runs/run26_tree_power.rst](runs/run26_tree_power.rst) and [runs/run29_tree_probe.rst](runs/run29_tree_probe.rst) have the tree-stage figures.
+**Main, toward release 1.2**, is not signed off. Run 32 is `make signoff` of 0e3d655 in a clean clone (8 threads) with the gated register transfer level and a clock trunk of drive-16 buffers every 700 um ([runs/run31_tree_distance_crossings.rst](runs/run31_tree_distance_crossings.rst)). Its sign-off reads the workload at 91.0 mW (goal 130 mW, met), setup +0.042 ns and hold +0.046 ns, and passes every item but `electrical`: the ECO stage split `clkbuf_0_u_itx.u_tp_out.clk_shift_split4` into two buffers that still drive 16 clock pins each against the fanout limit of 8 ([runs/run32_signoff.txt](runs/run32_signoff.txt)). Of the own checks ([runs/run32_own_checks.txt](runs/run32_own_checks.txt)) the cell list, hold cells and scan shift pass; the clock tree check reads `clk_core` insertion 2.314 ns (limit 2.7, met) and skew 0.610 ns (limit 0.6, missed by 10 ps) with every SRAM lead between 0.048 and 0.149 ns; the four-state reset simulation fails on the synthesized netlist as on the final one, with `m_axi_araddr` and `pix_data` unknown after reset, so the cause lies in the register transfer level or synthesis of the gated design (14c6f22), not in the layout. The release run of the same build ends `SIGNOFF FAIL` on the same item. The latest clock pins are the `row1.wdata` registers behind a clock gate copy whose clock wire goes round `row2.macro` (0.56 ns); a step that moved such clock pins to a buffer on their own side was tried at global route and after detailed routing (runs 31 and 33) and is not used. Open for release 1.2: the fanout of the split clock buffers, the 10 ps of skew, the four-state reset miss, the sign-off power breakdown by class (scripts/power/signoff_breakdown.py, not yet run on run 32's build), release 1.1's per-instance baseline, the integration notes' tables from the release build, and the kit's extra DRC rules.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
