@@ -31,31 +31,39 @@ foreach inst [$block getInsts] {
 # Track every change from here on for the incremental global route
 global_route -start_incremental
 
-# Split each clock buffer that drives more than 8 pins into two buffers of the same cell,
-# because the kit's fanout limit of 8 binds clock nets too and the tree builder left a few
-# gated branches at 16
+# Split each clock buffer that drives more than 8 pins into as many buffers of the same cell as
+# it takes to leave at most 8 pins on each, in bands by height, because the kit's fanout limit of
+# 8 binds clock nets too and the tree builder left a few gated branches at 16 and 32 (run 32:
+# halving a 32-pin net left two nets of 16, which sign-off's electrical check failed)
 set split_nets {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set output [$inst findITerm X]
     set net [$output getNet]
     set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
-    if {[llength $loads] <= 8} continue
+    set count [llength $loads]
+    if {$count <= 8} continue
     set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
-    set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-    set twin_net [odb::dbNet_create $block "[$net getName]_split"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
-        $load disconnect
-        $load connect $twin_net
-    }
+    set pieces [expr {($count + 7) / 8}]
+    set size [expr {($count + $pieces - 1) / $pieces}]
     lassign [$inst getLocation] x y
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    lappend split_nets $net $twin_net [[$inst findITerm A] getNet]
-    puts "eco: [$inst getName] split, [llength $loads] loads"
+    lappend split_nets $net [[$inst findITerm A] getNet]
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+        set suffix [expr {$piece == 1 ? "_split" : "_split$piece"}]
+        set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+        set twin_net [odb::dbNet_create $block "[$net getName]$suffix"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        foreach load [lrange $loads [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]] {
+            $load disconnect
+            $load connect $twin_net
+        }
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        lappend split_nets $twin_net
+    }
+    puts "eco: [$inst getName] split, $count loads in $pieces buffers"
 }
 global_connect
 

@@ -202,6 +202,72 @@ dict for {db_net pin_name} $electrical_nets {
         lappend buffer [list $db_net $driver $load $pin_name]
     }
 }
+# 3. A slow clock stage above the latest clk_core pins. In run 32 the own check read 0.610 ns of
+# clk_core skew (limit 0.6) on the final database: its latest pins, row1.wdata[57..62]_reg,
+# hung on a clock gate copy whose drive-4 leaf stood across row2.macro, and the wire round the
+# macro took 0.56 ns from the leaf's input to the gate's clock pin. That leaf at drive 8, timed
+# on run 32's final extraction, read 0.544 ns; at drive 16 its other sinks became the earliest
+# pins (0.580 ns). So when the skew of the register clock pins is over skew_trigger, each clock
+# buffer of drive 4 or less that drives the latest pins (within latest_window of the latest),
+# directly or through one clock gate, and whose stage to them takes over slow_stage, goes to
+# drive 8. Hold is repaired after it below.
+set skew_trigger 0.55
+set latest_window 0.02
+set slow_stage 0.4
+proc rise_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { return "" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+set core_pins {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne ""} { lappend core_pins [list $pin $arrival] }
+}
+if {[llength $core_pins] == 0} { error "eco: no clk_core register clock pin has an arrival" }
+set core_pins [lsort -real -index 1 $core_pins]
+set earliest [lindex $core_pins 0 1]
+set latest [lindex $core_pins end 1]
+puts [format "eco: clk_core register clock pins %d, %.3f to %.3f ns, skew %.3f ns" [llength $core_pins] $earliest $latest [expr {$latest - $earliest}]]
+set slow_leaves [dict create]
+if {$latest - $earliest > $skew_trigger} {
+    foreach item [lreverse $core_pins] {
+        lassign $item pin arrival
+        if {$arrival < $latest - $latest_window} break
+        # Walk up the tree from the pin, through clock gates, to the first buffer of drive 4 or
+        # less whose stage to the pin below it is slow
+        set iterm [sta::sta_to_db_pin $pin]
+        set reached $iterm
+        set inst ""
+        set stage 0
+        for {set depth 0} {$depth < 40} {incr depth} {
+            set driver [lindex [net_driver [$reached getNet]] 0]
+            if {$driver eq "" || [string match *dbBTerm* $driver]} break
+            set above [$driver getInst]
+            set master [[$above getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                set reached [$above findITerm CLK]
+                continue
+            }
+            if {![string match sg13g2_buf_* $master]} break
+            if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+                set stage [expr {[rise_arrival [get_pins [term_name $reached]]] - [rise_arrival [get_pins [$above getName]/A]]}]
+                if {$stage > $slow_stage} {
+                    set inst $above
+                    break
+                }
+            }
+            set reached [$above findITerm A]
+        }
+        if {$inst eq ""} continue
+        if {[dict exists $slow_leaves $inst]} continue
+        dict set slow_leaves $inst 1
+        set net [get_nets [[[$inst findITerm X] getNet] getName]]
+        lappend resize [list $inst sg13g2_buf_8 [sta::Net_capacitance $net $slow_scene max] \
+            [format "%s at %.3f ns, %.3f ns from the buffer's input to %s" [term_name $iterm] $arrival $stage [term_name $reached]]]
+    }
+}
+puts "eco: [dict size $slow_leaves] clock buffers above the latest clk_core pins to size up"
 puts "eco: [llength $splits] nets to split, [llength $resize] drivers to size up, [llength $buffer] nets to buffer"
 
 if {[llength $splits] + [llength $resize] + [llength $buffer] == 0} {

@@ -578,15 +578,22 @@ module vdec_ref
 
   assign reqf_load = (sec_valid && out_free) || req_issue;
 
+  // The request word is reset: its bit 20 feeds back through the section increment, and in a
+  // four-state netlist simulation the mapped logic passed an unknown power-up value of that bit
+  // to m_axi_araddr even on the first request, which does not read it. The gate opens in reset
+  // too (see u_mb_cg).
   vdec_cg u_reqf_cg (
     .clk     (clk),
-    .enable  (reqf_load),
+    .enable  (reqf_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (reqf_gclk)
   );
 
-  always_ff @(posedge reqf_gclk) begin
-    if (reqf_load) begin
+  always_ff @(posedge reqf_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reqf_data <= '0;
+      sec_len   <= '0;
+    end else if (reqf_load) begin
       if (sec_valid && out_free) begin
         reqf_data[39:20] <= reqf_data[39:20] + 20'd1;
         reqf_data[19:0]  <= {12'd0, 6'd0, sec_len};
