@@ -42,6 +42,16 @@ while read -r path; do
 done < <(rtl_files < "$work/reference/design.json")
 [ ${#gold_files[@]} -gt 0 ] || fail "no RTL files at $reference"
 
+# Apply the reference's own patches: changes after that release that are not clock gating, each
+# a file scripts/gating_equiv_ref/REFERENCE_*.patch that says what it changes and why
+patches=0
+for patch in "$root"/scripts/gating_equiv_ref/"$reference"_*.patch; do
+  [ -f "$patch" ] || continue
+  patch -s -p1 -d "$work/reference" < "$patch" || fail "patch $(basename "$patch") does not apply to $reference"
+  echo "gating_equiv: reference patched with $(basename "$patch")"
+  patches=$((patches + 1))
+done
+
 # take the tree's RTL as it is
 gate_files=()
 while read -r path; do
@@ -109,4 +119,4 @@ if [ "$unproven" -gt 0 ]; then
 fi
 [ "$proven" -gt 0 ] || fail "no points to prove, reference $reference"
 [ -z "$lost" ] || fail "$(wc -l <<< "$lost") reference registers missing under test, reference $reference"
-echo "CHECK gating_equiv PASS $proven points proven, $registers registers matched by name, reference $reference, $seconds s"
+echo "CHECK gating_equiv PASS $proven points proven, $registers registers matched by name, reference $reference with $patches patches, $seconds s"
