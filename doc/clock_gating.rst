@@ -234,3 +234,12 @@ Implementation
 * The storage of both FIFOs, the header store and the AXI skid are packed vectors with one gate for each entry, because synthesis maps an unpacked memory with one clock for each entry to no flip-flops.
 
 Synthesis of the gated RTL has 164 clock gates (108 before) and the same 15,796 flip-flops. The flip-flops on the free-running clocks fall from 7,305 to 1,738 on ``clk_core`` and from 1,548 to 208 on ``clk_fab``. ``make gating-equiv`` proves the gated RTL equal to the release 1.1 RTL, with every gate replaced by a wire, in 53,878 points. The bench passes its twelve runs with 253 cycles a macroblock, as before. Mutants: 28 of 30 and 18 of 20 are caught. The survivors are a stuck bit of ``vdec_mc_hlane`` (``total[17]``), an inverted clock on one request FIFO entry's gate (the entry is written half a cycle later, before it is read), ``cur_intra`` of ``u_mc`` frozen at 0, and stray writes of vector slot 4 that are overwritten before they are read. The testbench is held as released, so no test was added for them. Branch coverage is 96.1% (99.7% before), because the ``else`` arm of each load condition inside a gated block never runs.
+
+Request word reset
+------------------
+
+The four-state reset simulation (``scripts/reset_x_sim.sh``) failed on the synthesized netlist of the gated RTL, and on the final netlist of run 32: after reset, bit 12 of ``m_axi_araddr`` was unknown in each of the 444 bursts, and so was all the pixel data, which the bench's memory model returns for an unknown address. The bit is bit 20 of the request word ``reqf_data`` of ``u_ref``, the lowest bit of the address that the second part of a split burst increments, so its next value depends on its own. Release 1.1's netlist mapped that logic so that a load from the request pipeline ignored the old value; the gated netlist maps it into gates that pass an unknown old value through even when the load does not read it, and the register, which had no reset, never left the unknown state of power-up. A netlist probe of the simulation showed the request pipeline's ``q3_base`` and ``q3_offset`` known and the flip-flop's data input unknown at every load.
+
+``reqf_data`` and ``sec_len`` now take the block's asynchronous reset, to 0, and their gate also opens in reset, as the other reset groups' gates do. Every flip-flop of the kit has a reset pin, so the change adds no cell. Synthesis of the changed RTL passes the four-state simulation (2,700 ``clk_core`` and 3,024 ``clk_fab`` cycles, 0 unknown), the bench passes its twelve runs at 253 cycles a macroblock, and mutants (28 of 30, 18 of 20) and coverage pass as before.
+
+The register is not equal to release 1.1's during reset, so the equivalence check applies the change to the release 1.1 reference before the proof: scripts/gating_equiv_ref holds it as a patch with its reason, and ``make gating-equiv`` applies every patch there for its reference and names their count in its result. Without the patch 122 of the 53,878 points stay unproven (the request word and the request FIFO storage that it feeds); with it all 53,878 are proven.

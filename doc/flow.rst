@@ -46,7 +46,7 @@ Stages
      - Extracts ``5_3_eco.spef``, then, on those wires, sizes up or buffers at the driver every net over a slew or capacitance limit or on a path near the setup limit, repairs setup by sizing only and hold with delay cells, routes the touched nets again, and writes ``5_4_size.odb``.
    * - Third ECO round
      - ``flow/extract.tcl``, ``flow/eco_electrical.tcl``, ``flow/spef_drop.py``
-     - Extracts ``5_4_size.spef``, then splits every signal net with more than 8 loads (antenna diodes aside) by the location of its loads, sizes up or buffers the driver of every pin within 10% of its slew or capacitance limit, repairs hold, routes the touched nets again, and writes ``5_5_elec.odb``. With nothing to change it writes the database unchanged.
+     - Extracts ``5_4_size.spef``, then splits every signal net with more than 8 loads (antenna diodes aside) by the location of its loads, sizes up or buffers the driver of every pin within 10% of its slew or capacitance limit, sizes up a slow clock buffer above the latest ``clk_core`` pins when the skew is near its limit, repairs hold, routes the touched nets again, and writes ``5_5_elec.odb``. With nothing to change it writes the database unchanged.
    * - Final
      - ``flow/final.tcl``
      - Reads ``5_5_elec.odb``, connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
@@ -143,7 +143,7 @@ ECO on the routed database
 
 The ECO repairs what the extracted parasitics show and the estimates before routing did not. Its steps, in order, each with the reason that a run gave for it:
 
-- Clock buffers that drive more than 8 pins are split into two of the same cell, half the loads each, because the kit's fanout limit binds clock nets too and the tree builder left a few gated branches at 16.
+- Clock buffers that drive more than 8 pins are split into as many buffers of the same cell as it takes to leave at most 8 pins on each, in bands by height, because the kit's fanout limit binds clock nets too and the tree builder leaves a few gated branches at 16 or 32 pins on one buffer. Up to run 32 they were halved, which left two buffers of 16 pins each where a 32-pin buffer (``clkbuf_0_u_itx.u_tp_out.clk_shift_split4``) was split, and sign-off's ``electrical`` check failed on them.
 - Each SRAM clock is measured against the earliest of its interface registers (found by timing arcs, as the clock tree check finds them). While it leads by more than 0.22 ns, a ``sg13g2_buf_2`` is put in front of its pin, outside the halo. Run 15 ended with ``row0`` 0.268 ns ahead. Where the SRAM is clocked after an interface register, its clock pin moves to the net above the buffer that drives it, if that net drives fewer than 8 pins: in run 29 the routed ``row2.macro`` was 0.104 ns late (the tree stage's estimate had it 0.138 ns ahead), and on that database the move read a 0.173 ns lead in the same session, before the touched nets were routed again; the routed result has not been read.
 - Every antenna diode is taken off before repair. Repair buffers a net's loads but leaves its diode on the driver's side, so in run 15 a drive-1 flop kept the whole 1 mm wire to a diode beside the far load (0.24 pF). The antenna rounds after routing put back the diodes that the new wires need.
 - Leaf clock buffers stay where the tree stage put them. Up to run 20 a leaf buffer more than 100 um from its sinks was moved to them; that left long wires above the moved buffers (run 16), and in run 22 the router found no access point on three of them (DRT-0073). The tree stage now keeps leaves within their sinks by splitting the clock gates.
@@ -173,6 +173,7 @@ Third ECO round: the electrical limits
 - Fanout is counted on every signal net as sign-off counts it, without antenna diodes. Sign-off judges the nets that switch in its modes; the kit's limit of 8 binds the others too, such as the test enables of the clock gates, which both modes hold constant and which had up to 46 loads in run 22. A net over the limit keeps its most critical loads (least setup slack) on its driver, and the rest go, in groups of at most 8 cut along the longer side of their spread, to a ``sg13g2_buf_2`` (``_4`` where the group spans over 300 um) at the middle of each group, so that the driver keeps at most 8 loads.
 - Every pin within 10% of its slew or capacitance limit at either corner, read with a tenth more capacitance than sign-off's scale, has its driver sized up to a drive whose limit holds the load with a third to spare (the kit's limit is 300 fF a unit of drive); a driver that cannot be sized (a port, an SRAM output, a cell at its largest) gets a buffer, half-way along a net with one load and beside the driver otherwise. In run 22 the input buffer of ``m_axi_rdata[48]``, a drive-1 cell on a 1.3 mm net, read 244 fF before the second round, under that round's margin, and 371 fF after the round had routed again round its own changes.
 - Hold is repaired with delay cells as in the other rounds, setup is not repaired: only loads that are not the most critical move behind a buffer, and sizing up speeds the driver.
+- When the register clock pins of ``clk_core`` spread by more than 0.55 ns on this round's scaled extraction (slow corner), the clock tree is walked up from each pin within 0.02 ns of the latest, through clock gates, to the first buffer of drive 4 or less whose stage to the pin below it takes over 0.4 ns, and that buffer is sized to drive 8. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. On run 32's ``5_4_size`` database this round reads 0.648 ns (its capacitance is scaled as sign-off scales it, the own check reads the extraction unscaled) and picks that leaf alone.
 - New and resized cells are legalized around the locked others, the touched nets are routed again, and the round counts fanout once more on the result and stops if a signal net is still over 8.
 
 Correlation with sign-off
