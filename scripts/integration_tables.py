@@ -79,10 +79,19 @@ def clock_reports(build):
     return reports
 
 
+def figure_value(entry):
+    """A figure of report.json is a number or a record with its 'value'."""
+    if isinstance(entry, dict):
+        if "value" not in entry:
+            fail(f"a figure of sign-off's report.json has no value: {entry}")
+        entry = entry["value"]
+    return float(entry)
+
+
 def find_figure(figures, name):
     if name not in figures:
         fail(f"no figure {name} in sign-off's report.json")
-    return float(figures[name])
+    return figure_value(figures[name])
 
 
 def signoff_means(report):
@@ -91,10 +100,7 @@ def signoff_means(report):
     means = {}
     for label, corner in CORNERS:
         for clock in ("clk_core", "clk_fab"):
-            names = [key for key in figures if "latency" in key and clock in key and corner.split("_")[0] in key]
-            if len(names) != 1:
-                fail(f"found {len(names)} latency figures for {clock} at {corner} in sign-off's report.json: {names}")
-            means[(clock, label)] = float(figures[names[0]])
+            means[(clock, label)] = find_figure(figures, f"clock_arrival_{clock}_func_{corner}_ns")
     return means
 
 
@@ -201,13 +207,6 @@ def chain_table(build, label):
     return table, len(chains), sum(count for _, count in chains.values())
 
 
-def checks_of(report):
-    checks = {}
-    for check in report.get("checks", []):
-        checks[check.get("name")] = check
-    return checks
-
-
 def power_table(report, label):
     figures = report.get("figures", {})
     rows = [["Power at the workload, typical corner", f"{find_figure(figures, 'power_mw'):.1f} mW"]]
@@ -217,14 +216,22 @@ def power_table(report, label):
                       ("macro_power_mw", "of which SRAMs"),
                       ("leakage_power_mw", "of which leakage")):
         rows.append([text, f"{find_figure(figures, key):.2f} mW"])
-    drops = sorted(key for key in figures if re.match(r"ir_drop_pct_\w+", key))
-    if not drops:
-        fail("no ir_drop_pct figure per net in sign-off's report.json")
-    for key in drops:
-        net = key[len("ir_drop_pct_"):]
-        millivolts = figures.get(f"ir_drop_mv_{net}")
-        tail = f" ({float(millivolts):.2f} mV)" if millivolts is not None else ""
-        rows.append([f"Static IR drop on ``{net}`` (limit 3%)", f"{float(figures[key]):.3f}%{tail}"])
+    ir = report.get("checks", {}).get("ir")
+    if not isinstance(ir, dict):
+        fail("no ir check in sign-off's report.json")
+    drops = 0
+    for item in ir.get("items", []):
+        found = re.match(r"^drop/(\w+)$", item.get("name", ""))
+        if not found:
+            continue
+        value = re.match(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV", item.get("text", ""))
+        if not value:
+            fail(f"cannot read the ir item {item}")
+        rows.append([f"Static IR drop on ``{found.group(1)}`` (limit {value.group(2)}%)",
+                     f"{float(value.group(1)):.3f}% ({float(value.group(3)):.2f} mV)"])
+        drops += 1
+    if drops == 0:
+        fail("no drop item per net in sign-off's ir check")
     return list_table(f"Power and static IR drop, {label}", [50, 50], ["Figure", "Value"], rows)
 
 
