@@ -46,7 +46,7 @@ Stages
      - Extracts ``5_3_eco.spef``, then, on those wires, sizes up or buffers at the driver every net over a slew or capacitance limit or on a path near the setup limit, repairs setup by sizing only and hold with delay cells, routes the touched nets again, and writes ``5_4_size.odb``.
    * - Third ECO round
      - ``flow/extract.tcl``, ``flow/eco_electrical.tcl``, ``flow/spef_drop.py``
-     - Extracts ``5_4_size.spef``, then splits every signal net with more than 8 loads (antenna diodes aside) by the location of its loads, sizes up or buffers the driver of every pin within 10% of its slew or capacitance limit, sizes up a slow clock buffer above the latest ``clk_core`` pins when the skew is near its limit, repairs hold, routes the touched nets again, and writes ``5_5_elec.odb``. With nothing to change it writes the database unchanged.
+     - Extracts ``5_4_size.spef``, then splits every signal net with more than 8 loads (antenna diodes aside) by the location of its loads, sizes up or buffers the driver of every pin within 10% of its slew or capacitance limit, sizes up slow clock buffers above the latest ``clk_core`` pins while the skew is near its limit, buffers a clock net over the fanout limit, repairs hold, routes the touched nets again, and writes ``5_5_elec.odb``. With nothing to change it writes the database unchanged.
    * - Final
      - ``flow/final.tcl``
      - Reads ``5_5_elec.odb``, connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
@@ -173,7 +173,8 @@ Third ECO round: the electrical limits
 - Fanout is counted on every signal net as sign-off counts it, without antenna diodes. Sign-off judges the nets that switch in its modes; the kit's limit of 8 binds the others too, such as the test enables of the clock gates, which both modes hold constant and which had up to 46 loads in run 22. A net over the limit keeps its most critical loads (least setup slack) on its driver, and the rest go, in groups of at most 8 cut along the longer side of their spread, to a ``sg13g2_buf_2`` (``_4`` where the group spans over 300 um) at the middle of each group, so that the driver keeps at most 8 loads.
 - Every pin within 10% of its slew or capacitance limit at either corner, read with a tenth more capacitance than sign-off's scale, has its driver sized up to a drive whose limit holds the load with a third to spare (the kit's limit is 300 fF a unit of drive); a driver that cannot be sized (a port, an SRAM output, a cell at its largest) gets a buffer, half-way along a net with one load and beside the driver otherwise. In run 22 the input buffer of ``m_axi_rdata[48]``, a drive-1 cell on a 1.3 mm net, read 244 fF before the second round, under that round's margin, and 371 fF after the round had routed again round its own changes.
 - Hold is repaired with delay cells as in the other rounds, setup is not repaired: only loads that are not the most critical move behind a buffer, and sizing up speeds the driver.
-- When the register clock pins of ``clk_core`` spread by more than 0.55 ns on this round's scaled extraction (slow corner), the clock tree is walked up from each pin within 0.02 ns of the latest, through clock gates, to the first buffer of drive 4 or less whose stage to the pin below it takes over 0.4 ns, and that buffer is sized to drive 8. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. On run 32's ``5_4_size`` database this round reads 0.648 ns (its capacitance is scaled as sign-off scales it, the own check reads the extraction unscaled) and picks that leaf alone.
+- While the register clock pins of ``clk_core`` spread by more than 0.55 ns on this round's scaled extraction (slow corner), the clock buffers below drive 16 on the tree paths to the latest pins (within 0.02 ns of the latest, walked up through clock gates) whose stage to the pin below them takes over 0.3 ns are tried one at a time, slowest stage first, one drive step up (to 8, then 16). A step is kept only if the skew falls by at least 5 ps and the worst setup slack stays at or above the lesser of 0 and its value before; otherwise it is undone. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. Run 34 met the same case at ``row1.macro`` (``row0.wdata`` registers, 0.575 ns from a drive-4 leaf to its gate copy): on its first round's database the step took the skew from 0.777 to 0.552 ns with two leaves at drive 8. This round's figures scale the capacitance as sign-off does; the own check reads the extraction unscaled and about 6% less skew.
+- A clock net over the fanout limit keeps 7 of its loads, and the rest, starting from the two that stand closest together, go behind one buffer of the driver's cell at their centre. In run 34 the first round split a 9-pin leaf into two buffers, and the branch above them then drove 9 pins.
 - New and resized cells are legalized around the locked others, the touched nets are routed again, and the round counts fanout once more on the result and stops if a signal net is still over 8.
 
 Correlation with sign-off
