@@ -238,7 +238,7 @@ Synthesis of the gated RTL has 164 clock gates (108 before) and the same 15,796 
 Request word reset
 ------------------
 
-The four-state reset simulation (``scripts/reset_x_sim.sh``) failed on the synthesized netlist of the gated RTL, and on the final netlist of run 32: after reset, bit 12 of ``m_axi_araddr`` was unknown in each of the 444 bursts, and so was all the pixel data, which the bench's memory model returns for an unknown address. The bit is bit 20 of the request word ``reqf_data`` of ``u_ref``, the lowest bit of the address that the second part of a split burst increments, so its next value depends on its own. Release 1.1's netlist mapped that logic so that a load from the request pipeline ignored the old value; the gated netlist maps it into gates that pass an unknown old value through even when the load does not read it, and the register, which had no reset, never left the unknown state of power-up. A netlist probe of the simulation showed the request pipeline's ``q3_base`` and ``q3_offset`` known and the flip-flop's data input unknown at every load.
+The four-state reset simulation (``scripts/reset_x_sim.sh``) failed on the synthesized netlist of the gated RTL, and on the final netlist of run 32: after reset, bit 12 of ``m_axi_araddr`` was unknown in each of the 444 bursts, and so was all the pixel data, which the bench's memory model returns for an unknown address. The bit is bit 20 of the request word ``reqf_data`` of ``u_ref``, the lowest bit of the address that the second part of a split burst increments, so its next value depends on its own. Release 1.1's netlist passed the same simulation with the same logic. The gated netlist maps it into gates that pass an unknown old value through even when the load does not read it, and the register, which had no reset, never left the unknown state of power-up. A netlist probe of the simulation showed the request pipeline's ``q3_base`` and ``q3_offset`` known and the flip-flop's data input unknown at every load.
 
 ``reqf_data`` and ``sec_len`` now take the block's asynchronous reset, to 0, and their gate also opens in reset, as the other reset groups' gates do. Every flip-flop of the kit has a reset pin, so the change adds no cell. Synthesis of the changed RTL passes the four-state simulation (2,700 ``clk_core`` and 3,024 ``clk_fab`` cycles, 0 unknown), the bench passes its twelve runs at 253 cycles a macroblock, and mutants (28 of 30, 18 of 20) and coverage pass as before.
 
