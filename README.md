@@ -12,13 +12,13 @@ The picture shows the routed design of run 24, release 1.1 (`make picture`), dra
 |---|---|---|---|---|---|---|
 | 1.0 | run 23 | 21a1d12 | `SIGNOFF PASS` | `SIGNOFF PASS` | clock tree check failed (`clk_core` skew 0.611 ns against 0.6) | 153.0 mW |
 | 1.1 | run 24 | 3ebd8ed | `SIGNOFF PASS` | `SIGNOFF PASS` | all pass | 153.7 mW |
-| 1.2 | not released: run 32 (0e3d655) | 0e3d655 | `SIGNOFF FAIL` (electrical: two clock buffers of `u_itx.u_tp_out.clk_shift_split4` drive 16 pins, limit 8) | `SIGNOFF FAIL` (same) | clock tree check failed (`clk_core` skew 0.610 ns against 0.6); four-state reset failed on the synthesized and final netlists (`m_axi_araddr`, `pix_data` unknown) | 91.0 mW (sign-off `power_mw`, run 32) |
+| 1.2 | not released: run 34 (2df2109, third ECO round on from d9f1a9a) | d9f1a9a | `SIGNOFF FAIL` (slack: one hold path 3.9 ps short at the fast corner, `row1.wdata[54]_reg` to `row1.wdata_q[54]_reg`) | not run to its end | all pass (`clk_core` insertion 2.176 ns, skew 0.558 ns) | 90.9 mW (sign-off `power_mw`, run 34) |
 
 Each release builds from its commit with `make signoff`. The table of targets below is that of **release 1.1**, the signed-off build.
 
 **Release 1.1** is the build of run 24: `make signoff` in a clean clone of commit 3ebd8ed (RTL frozen at 89a5844), `build/` linked to an empty folder, every stage on 8 threads, in one go from synthesis to the own checks. Its sign-off run ended **`SIGNOFF PASS`** (28 checks passed, 6 not applicable; [runs/run24_signoff.txt](runs/run24_signoff.txt)), and `signoff run signoff/vdec.toml --release --out build/signoff/release` on the same build ended **`SIGNOFF PASS`** (29 passed; `lock` not applicable in the clone, which has no locked limits beside it, and passing in the repository; [runs/run24_release.txt](runs/run24_release.txt)); signoff/pending is empty. Every one of the project's own checks passed ([runs/run24_own_checks.txt](runs/run24_own_checks.txt)), so `make signoff` exited without error.
 
-**Main, toward release 1.2**, is not signed off. Run 32 is `make signoff` of 0e3d655 in a clean clone (8 threads) with the gated register transfer level and a clock trunk of drive-16 buffers every 700 um ([runs/run31_tree_distance_crossings.rst](runs/run31_tree_distance_crossings.rst)). Its sign-off reads the workload at 91.0 mW (goal 130 mW, met), setup +0.042 ns and hold +0.046 ns, and passes every item but `electrical`: the ECO stage split `clkbuf_0_u_itx.u_tp_out.clk_shift_split4` into two buffers that still drive 16 clock pins each against the fanout limit of 8 ([runs/run32_signoff.txt](runs/run32_signoff.txt)). Of the own checks ([runs/run32_own_checks.txt](runs/run32_own_checks.txt)) the cell list, hold cells and scan shift pass; the clock tree check reads `clk_core` insertion 2.314 ns (limit 2.7, met) and skew 0.610 ns (limit 0.6, missed by 10 ps) with every SRAM lead between 0.048 and 0.149 ns; the four-state reset simulation fails on the synthesized netlist as on the final one, with `m_axi_araddr` and `pix_data` unknown after reset, so the cause lies in the register transfer level or synthesis of the gated design (14c6f22), not in the layout. The release run of the same build ends `SIGNOFF FAIL` on the same item. The latest clock pins are the `row1.wdata` registers behind a clock gate copy whose clock wire goes round `row2.macro` (0.56 ns); a step that moved such clock pins to a buffer on their own side was tried at global route and after detailed routing (runs 31 and 33) and is not used. Open for release 1.2: the fanout of the split clock buffers, the 10 ps of skew, the four-state reset miss, the sign-off power breakdown by class (scripts/power/signoff_breakdown.py, not yet run on run 32's build), release 1.1's per-instance baseline, the integration notes' tables from the release build, and the kit's extra DRC rules.
+**Main, toward release 1.2**, is not signed off. Run 34 is `make signoff` in a clean clone of 2df2109 (8 threads, `build/` linked to an empty folder). While its second ECO round ran, the clone's working tree was moved to d9f1a9a, whose only flow change is the third ECO round's script (flow/eco_electrical.tcl), so that round and every later stage ran d9f1a9a's flow on the stages before it, whose inputs are the same at both commits; it is not a clean build of one commit. Its sign-off ([runs/run34_signoff.txt](runs/run34_signoff.txt)) reads the workload at 90.9 mW (goal 130 mW, met; release 1.1 153.7 mW), setup +0.181 ns, and passes 27 checks, `electrical` included, but fails `slack` on one hold path, 3.9 ps short at the fast corner in both modes ([runs/run34_worst_paths.txt](runs/run34_worst_paths.txt)): the third round sized up the drive-4 leaf above the launching register `row1.wdata[54]_reg` and put the capturing register's branch behind a new buffer, and repaired hold on estimated wires before routing them. Every own check passes ([runs/run34_own_checks.txt](runs/run34_own_checks.txt)): `clk_core` insertion 2.176 ns and skew 0.558 ns, SRAM leads 0.054 to 0.159 ns, the cell list, hold cells (1.05%), scan shift, and the four-state reset simulation on the synthesized and final netlists, which failed in run 32 and now passes since the request word of `u_ref` is reset (doc/clock_gating.rst, section Request word reset). Power by class ([runs/run34_power_breakdown.txt](runs/run34_power_breakdown.txt), scripts/power/signoff_breakdown.py): clock network 29.4 mW (4,141 buffers and 890 gates), flops 30.1 mW, logic 18.8 mW, SRAMs 12.5 mW; in run 23, release 1.0, sign-off's classes read clock network 64.7 mW, flops 57.4 mW, logic 18.4 mW and SRAMs 12.5 mW. The layout of run 34 is [runs/run34_final.png](runs/run34_final.png). Open for release 1.2: the hold path (a hold-only ECO round on the third round's extraction), then a clean `make signoff` of one commit and the release run, the integration notes' tables from that build (scripts/integration_tables.py ran on run 32's build), and release 1.1's per-instance baseline.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -52,14 +52,14 @@ Closed: the specification, the reference model and its cases, the testbench with
 
 Open:
 
-- Release 1.2 and the power goal of 130 mW. The RTL changed after its freeze for the clock gating (14c6f22): the bench passes all twelve runs at 253 cycles a macroblock, coverage and mutants pass their bars, and `make gating-equiv` proves the gated RTL equal to release 1.1's with every gate as a wire. Its tree stage reads 93.6 mW, but after detailed routing (run 29) the clock tree misses its limits: `clk_core` insertion 3.214 ns and skew 0.819 ns. The tree needs the root delay chain of the free registers' tree replaced by a balance of the gated and free trees, and the row SRAMs' channel leaves built along the channels; no full build of the gated design has reached sign-off.
-- The ECO step for a late SRAM clock pin (7152906) moved `row2.macro` up one level on run 29's routed database and read a 0.173 ns lead in the same session; the routed and extracted result of that step has not been read.
-- Release 1.1's power by class is known from its tree stage (runs/run25_power_cts.txt), not from sign-off's per-instance report: no sign-off build of release 1.1 was repeated to read its power/instances.tsv. scripts/power/signoff_breakdown.py (sign-off's per-instance power by the classes of scripts/stage_power.sh) and scripts/integration_tables.py (the integration notes' tables from a release build) are written for release 1.2 and have not yet run on a sign-off build; both were seen to stop on a missing report.
+- Release 1.2 and the power goal of 130 mW: run 34 meets the goal (90.9 mW) and every own check, and misses sign-off hold by 3.9 ps on one path (above). The RTL changed after its freeze for the clock gating (14c6f22) and the request word reset (2df2109); the bench passes all twelve runs at 253 cycles a macroblock, coverage and mutants pass their bars, and `make gating-equiv` proves the gated RTL equal to release 1.1's with every gate as a wire and the reset applied to the reference as a patch.
+- The third ECO round sizes clock buffers and buffers clock nets after the hold repair's estimate; in run 34 that left the one hold miss above.
+- Release 1.1's power by class is known from its tree stage (runs/run25_power_cts.txt) and from run 23's sign-off classes, not from sign-off's per-instance report: no sign-off build of release 1.1 was repeated to read its power/instances.tsv. scripts/power/signoff_breakdown.py ran on runs 32 and 34 (runs/run32_power_breakdown.txt, runs/run34_power_breakdown.txt); scripts/integration_tables.py wrote all six tables from run 32's build and has not yet written doc/release/, since no 1.2 release build exists.
 - Four mutants survive on the gated RTL (listed in doc/clock_gating.rst). The testbench is held as released, so no test was added for them.
 - The clock gates' own branches still use `sg13g2_buf_16`, because the tree builder names no other buffer for them; sizing them after the builder put the skew over its limit (run 26).
 - The clock tree stage misses its own aims (0.5 ns of skew and 2.5 ns of insertion on placement estimates: 0.531 and 2.879 ns in run 24); the routed figures of release 1.1 meet their limits. With the gated design the placement estimate no longer bounds the routed figures (run 29: 3.111 ns estimated, 3.214 ns routed), so tree changes are to be judged at global route.
-- `drc` runs the kit's main deck only (`decks.extra_rules = false`); signoff/vdec_extra_drc.toml runs the extra rules on their own, and they have not run to their end on this block. The density rules are not checked and no metal fill is drawn.
-- The worst setup and hold paths of each mode and the final utilization are to be read from the release build of 1.2; the integration notes keep run 23's tables.
+- `drc` runs the kit's main deck only (`decks.extra_rules = false`); signoff/vdec_extra_drc.toml runs the extra rules on their own: on run 32's GDS they ran to their end for the first time, 862 rules with 0 markers in 64 minutes on 3 jobs ([runs/run32_extra_drc.txt](runs/run32_extra_drc.txt)); they have not run on run 34's GDS. The density rules are not checked and no metal fill is drawn.
+- The worst setup and hold paths of each mode are read from run 34's `make signoff` run (runs/run34_worst_paths.txt, scripts/worst_paths.py; func setup +0.181 ns, hold -0.004 ns, shift setup +4.133 ns), not yet from a release run of 1.2; run 34's final utilization is 59.94% (sign-off `utilisation_pct`, die 5,097,203 um2). The integration notes keep run 23's tables.
 - The IR figure feeds every TopMetal2 pin as an ideal source, because the SoC's bump plan is not known, so it understates the drop.
 - The third ECO round takes about 43 minutes for a few dozen nets, most of it in the router's first passes over the whole block.
 
