@@ -379,6 +379,6 @@ Cells are counted without buffers and ties, as the size check counts them. The r
 - ``run32_signoff.txt`` and ``run32_own_checks.txt``: run 32, ``make signoff`` of 0e3d655: sign-off fails on ``electrical`` only (two split clock buffers drive 16 pins, limit 8), power 91.0 mW, setup +0.042 ns, hold +0.046 ns; own clock tree check skew 0.610 ns, four-state reset fails on the synthesized and final netlists.
 - :doc:`run31_tree_distance_crossings`: the trunk's buffer distance and strength, and the repair of clock nets that go round the row SRAMs, judged at global route on run 29's placement.
 - ``run32_power_breakdown.txt`` and ``run32_extra_drc.txt``: run 32's sign-off power by class (scripts/power/signoff_breakdown.py) and the kit's extra DRC rules on its GDS (862 rules, 0 markers, 64 minutes).
-- ``run34_signoff.txt``, ``run34_own_checks.txt``, ``run34_power_breakdown.txt``, ``run34_worst_paths.txt``, ``run34_cell_list.txt`` and ``run34_final.png``: run 34, ``make signoff`` in a clean clone of 2df2109 with the third ECO round and later stages from d9f1a9a (the working tree moved while the second round ran): sign-off fails only ``slack`` (one hold path, -3.9 ps at the fast corner), power 90.9 mW, setup +0.181 ns; every own check passes (``clk_core`` 2.176 ns, skew 0.558 ns, four-state reset on both netlists). Before the third round the own check read 0.687 ns of skew after detailed routing and 0.740 ns after the first round; the third round's stepwise sizing took two drive-4 leaves to drive 8 (0.801 to 0.551 ns on its scaled extraction).
+- ``run34_signoff.txt``, ``run34_release.txt``, ``run34_own_checks.txt``, ``run34_power_breakdown.txt``, ``run34_worst_paths.txt``, ``run34_cell_list.txt`` and ``run34_final.png``: run 34, ``make signoff`` in a clean clone of 2df2109 with the third ECO round and later stages from d9f1a9a (the working tree moved while the second round ran): sign-off fails only ``slack`` (one hold path, -3.9 ps at the fast corner), power 90.9 mW, setup +0.181 ns; every own check passes (``clk_core`` 2.176 ns, skew 0.558 ns, four-state reset on both netlists). Before the third round the own check read 0.687 ns of skew after detailed routing and 0.740 ns after the first round; the third round's stepwise sizing took two drive-4 leaves to drive 8 (0.801 to 0.551 ns on its scaled extraction).
 
 ``run09_place_worst.txt`` lists the worst paths of run 9 and ``place.png`` is its layout. ``run15_worst_paths.txt``, ``run15_clock_tree.txt`` and ``run15_own_checks.txt`` are excerpts of the reports of run 15, and ``run16_worst_paths.txt``, ``run16_clock_tree.txt``, ``run16_own_checks.txt`` and ``run16_signoff.txt`` those of run 16. ``run20_worst_paths.txt``, ``run20_clock_tree.txt``, ``run20_own_checks.txt`` and ``run20_signoff.txt`` are those of run 20. ``run22_signoff.txt``, ``run22_own_checks.txt``, ``run22_clock_slow.txt``, ``run22_views_readback.txt`` and ``run22_cell_list.txt`` are those of run 22, and ``run23_signoff.txt``, ``run23_own_checks.txt``, ``run23_release.txt``, ``run23_clock_*.txt``, ``run23_views_readback.txt`` and ``run23_cell_list.txt`` those of run 23, and ``run24_signoff.txt``, ``run24_own_checks.txt``, ``run24_release.txt``, ``run24_clock_*.txt``, ``run24_views_readback.txt`` and ``run24_cell_list.txt`` those of run 24, whose layout ``final.png`` and ``final_zoom.png`` now show. ``run16_clean_rebuild.txt`` compares a clean checkout's checkpoints with the main build's, and ``own_check_faults.txt`` shows each physical check failing on a damaged database.
