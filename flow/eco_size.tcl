@@ -9,7 +9,8 @@
 # extracted load is sized up, or, where no larger cell may be used (an SRAM output, a cell
 # with one drive, a flop at its largest), gets a buffer beside it that takes the whole wire.
 # The wire keeps its course, since both ends stay where they were. Setup is then repaired by
-# sizing only, and hold by delay cells beside their capture pins.
+# sizing only, and hold by delay cells beside their capture pins. The round first makes the
+# clock steps of flow/eco_clock_steps.tcl.
 source flow/settings.tcl
 source flow/corners.tcl
 
@@ -28,6 +29,16 @@ set spef $out/$eco_in.spef
 read_scaled_spef $spef
 report_corners "$eco_out before repair, extracted"
 set slow_scene [lindex [sta::scenes] 0]
+
+# Clock steps first, on the first round's extracted wires (flow/eco_clock_steps.tcl): slow
+# clock stages above the latest clk_core pins sized up, and the clock nets over the fanout
+# limit, which get their buffer with the round's other buffers. This round routes them, so
+# the third round's hold repair times them on their extracted wires.
+set max_fanout 8
+source flow/eco_clock_steps.tcl
+set slow_leaves [clock_skew_steps]
+set clock_fanout [clock_fanout_nets]
+foreach db_net $clock_fanout { puts "eco: clock net over the fanout limit: [$db_net getName] [llength [net_loads $db_net]]" }
 
 # Cells that data paths may use, and the next larger cell of the same function among them
 set usable [dict create]
@@ -122,6 +133,10 @@ set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# The clock buffers sized above count as resized: legalized, and their nets routed again
+dict for {inst old} $slow_leaves {
+    dict set places [$inst getName] [list [$inst getLocation] $old]
+}
 global_route -start_incremental
 
 foreach item $resize {
@@ -165,10 +180,14 @@ foreach item $buffer {
     incr count
 }
 
+# Clock nets over the fanout limit: some of their loads behind one more buffer
+set clock_rebuilt [clock_fanout_buffers $clock_fanout eco_size_clock_fanout_]
+
 # Time the nets that the buffers split on estimates from placement, and every other net on its
 # extracted wires: read the extraction again without the split nets' records
 set dropped [dict create]
 foreach net $rebuilt { dict set dropped [$net getName] 1 }
+foreach name $clock_rebuilt { dict set dropped $name 1 }
 set names_file $out/${eco_out}_dropped_nets.txt
 set handle [open $names_file w]
 puts $handle [join [dict keys $dropped] \n]

@@ -123,7 +123,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(STAMPS)/eco.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/logs/eco.log flow/eco.tcl
 
 # Second round on the first round's extracted wires: sizing, driver buffers and hold cells
-$(STAMPS)/eco_size.sum: flow/eco_size.tcl flow/spef_drop.py flow/extract.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_3_eco.odb FORCE
+$(STAMPS)/eco_size.sum: flow/eco_size.tcl flow/eco_clock_steps.tcl flow/spef_drop.py flow/extract.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_4_size.odb: $(STAMPS)/eco_size.sum
@@ -133,7 +133,7 @@ $(FLOW_OUT)/5_4_size.odb: $(STAMPS)/eco_size.sum
 
 # Third round on the second round's extracted wires: fanout as sign-off counts it, and the
 # drivers of pins near a slew or capacitance limit
-$(STAMPS)/eco_electrical.sum: flow/eco_electrical.tcl flow/spef_drop.py flow/extract.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_4_size.odb FORCE
+$(STAMPS)/eco_electrical.sum: flow/eco_electrical.tcl flow/eco_clock_steps.tcl flow/spef_drop.py flow/extract.tcl flow/corners.tcl flow/settings.tcl $(FLOW_OUT)/5_4_size.odb FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_5_elec.odb: $(STAMPS)/eco_electrical.sum
