@@ -43,10 +43,10 @@ Stages
      - Extracts ``5_2_route.spef`` in a session of its own, then repairs the routed database on those parasitics: splits clock buffers with more than 8 loads, delays an SRAM clock that leads its interface registers by more than 0.22 ns and moves one that lags them one level up the tree, takes the antenna diodes off, repairs slew, capacitance, setup and hold, legalizes the new and resized cells around the others, routes the touched nets again, repeats antenna repair up to three times, fills, and writes ``5_3_eco.odb``.
    * - Second ECO round
      - ``flow/extract.tcl``, ``flow/eco_size.tcl``, ``flow/spef_drop.py``
-     - Extracts ``5_3_eco.spef``, then, on those wires, sizes up or buffers at the driver every net over a slew or capacitance limit or on a path near the setup limit, repairs setup by sizing only and hold with delay cells, routes the touched nets again, and writes ``5_4_size.odb``.
+     - Extracts ``5_3_eco.spef``, then, on those wires, sizes up slow clock buffers above the latest ``clk_core`` pins while the skew is near its limit and buffers a clock net over the fanout limit (``flow/eco_clock_steps.tcl``), sizes up or buffers at the driver every net over a slew or capacitance limit or on a path near the setup limit, repairs setup by sizing only and hold with delay cells, routes the touched nets again, and writes ``5_4_size.odb``.
    * - Third ECO round
      - ``flow/extract.tcl``, ``flow/eco_electrical.tcl``, ``flow/spef_drop.py``
-     - Extracts ``5_4_size.spef``, then splits every signal net with more than 8 loads (antenna diodes aside) by the location of its loads, sizes up or buffers the driver of every pin within 10% of its slew or capacitance limit, sizes up slow clock buffers above the latest ``clk_core`` pins while the skew is near its limit, buffers a clock net over the fanout limit, repairs hold, routes the touched nets again, and writes ``5_5_elec.odb``. With nothing to change it writes the database unchanged.
+     - Extracts ``5_4_size.spef``, then splits every signal net with more than 8 loads (antenna diodes aside) by the location of its loads, sizes up or buffers the driver of every pin within 10% of its slew or capacitance limit, buffers a clock net over the fanout limit should one be left, repairs hold on the extracted clock tree, routes the touched nets again, and writes ``5_5_elec.odb``. With nothing to change it writes the database unchanged.
    * - Final
      - ``flow/final.tcl``
      - Reads ``5_5_elec.odb``, connects the supplies of the cells added since the floorplan, writes ``final.odb``, ``final.def``, ``final.v`` and ``final.sdc``, extracts ``final.spef`` with the platform's rules, and reports timing on it at both corners.
@@ -159,6 +159,11 @@ Second ECO round: sizing on the extracted wires
 ``flow/eco_size.tcl`` (make target ``eco_size``, checkpoint ``5_4_size``) extracts ``5_3_eco`` and repairs on that extraction without re-estimating what it decides on:
 
 - Each corner reads a copy of the extraction with its capacitance scaled as sign-off scales it: 1.12 times nominal at the slow corner and 0.88 times at the fast one (see the correlation section below). The copy differs only in its ``*C_UNIT`` line, and the round stops if the header does not hold exactly one such line.
+- Before anything else the round makes the clock steps of ``flow/eco_clock_steps.tcl``, so that they are routed by this round and the third round's hold repair times them on their extracted wires. Run 34 made them in the third round, whose hold repair timed the new clock buffer's input net on a placement estimate (0.149 pF, a stage of 0.055 ns at the fast corner) where the router gave it 0.233 pF and 0.130 ns; the registers below that buffer were clocked 70 ps later than the repair had assumed, and ``row1.wdata_q[54]_reg`` missed hold by 3.9 ps at sign-off.
+
+  - While the register clock pins of ``clk_core`` spread by more than 0.55 ns on the first round's scaled extraction (slow corner), the clock buffers below drive 16 on the tree paths to the latest pins (within 0.02 ns of the latest, walked up through clock gates) whose stage to the pin below them takes over 0.3 ns are tried one at a time, slowest stage first, one drive step up (to 8, then 16). A step is kept only if the skew falls by at least 5 ps and the worst setup slack stays at or above the lesser of 0 and its value before; otherwise it is undone. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. Run 34 met the same case at ``row1.macro`` (``row0.wdata`` registers, 0.575 ns from a drive-4 leaf to its gate copy): on its first round's database the step took the skew from 0.777 to 0.552 ns with two leaves at drive 8. The round's figures scale the capacitance as sign-off does; the own check reads the extraction unscaled and about 6% less skew.
+  - A clock net over the fanout limit (counted as sign-off counts it, without antenna diodes) keeps 7 of its loads, and the rest, starting from the two that stand closest together, go behind one buffer of the driver's cell at their centre. In run 34 the first round split a 9-pin leaf into two buffers, and the branch above them then drove 9 pins. The buffer's nets are timed on placement estimates in this round and on their extracted wires in the next.
+
 - It lists every net with a pin over its slew or capacitance limit at either corner when read with a fifth more wire capacitance than sign-off reads, and every net driven on a path within 0.3 ns of the setup limit at the slow corner (on nominal capacitance, sign-off read 0.2 to 0.34 ns less slack than the flow's extraction in runs 16 and 18).
 - For each such net it takes the extracted load before any change. A driver is given about 50 fF of load a unit of drive: it is sized up to the next drive that serves its load, or, where no larger usable cell exists (an SRAM output, a cell that the approved list has in one drive only, a flop at its largest drive), a ``sg13g2_buf_2``, ``_4`` or ``_8`` is put beside the driver and takes the whole wire. Beside an SRAM pin the buffer stands just outside the halo. Both ends of the long wire stay where they were, so the router has no reason to take it elsewhere.
 - The scaled extraction is then read again over a placement estimate, without the records of the nets that the buffers split (``flow/spef_drop.py``), so that those nets are timed on estimates and every other net on its extracted wires.
@@ -173,8 +178,7 @@ Third ECO round: the electrical limits
 - Fanout is counted on every signal net as sign-off counts it, without antenna diodes. Sign-off judges the nets that switch in its modes; the kit's limit of 8 binds the others too, such as the test enables of the clock gates, which both modes hold constant and which had up to 46 loads in run 22. A net over the limit keeps its most critical loads (least setup slack) on its driver, and the rest go, in groups of at most 8 cut along the longer side of their spread, to a ``sg13g2_buf_2`` (``_4`` where the group spans over 300 um) at the middle of each group, so that the driver keeps at most 8 loads.
 - Every pin within 10% of its slew or capacitance limit at either corner, read with a tenth more capacitance than sign-off's scale, has its driver sized up to a drive whose limit holds the load with a third to spare (the kit's limit is 300 fF a unit of drive); a driver that cannot be sized (a port, an SRAM output, a cell at its largest) gets a buffer, half-way along a net with one load and beside the driver otherwise. In run 22 the input buffer of ``m_axi_rdata[48]``, a drive-1 cell on a 1.3 mm net, read 244 fF before the second round, under that round's margin, and 371 fF after the round had routed again round its own changes.
 - Hold is repaired with delay cells as in the other rounds, setup is not repaired: only loads that are not the most critical move behind a buffer, and sizing up speeds the driver.
-- While the register clock pins of ``clk_core`` spread by more than 0.55 ns on this round's scaled extraction (slow corner), the clock buffers below drive 16 on the tree paths to the latest pins (within 0.02 ns of the latest, walked up through clock gates) whose stage to the pin below them takes over 0.3 ns are tried one at a time, slowest stage first, one drive step up (to 8, then 16). A step is kept only if the skew falls by at least 5 ps and the worst setup slack stays at or above the lesser of 0 and its value before; otherwise it is undone. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. Run 34 met the same case at ``row1.macro`` (``row0.wdata`` registers, 0.575 ns from a drive-4 leaf to its gate copy): on its first round's database the step took the skew from 0.777 to 0.552 ns with two leaves at drive 8. This round's figures scale the capacitance as sign-off does; the own check reads the extraction unscaled and about 6% less skew.
-- A clock net over the fanout limit keeps 7 of its loads, and the rest, starting from the two that stand closest together, go behind one buffer of the driver's cell at their centre. In run 34 the first round split a 9-pin leaf into two buffers, and the branch above them then drove 9 pins.
+- The clock steps are the second round's: this round reports the skew of the ``clk_core`` register clock pins on its extraction, and gives a clock net over the fanout limit its buffer only should the second round have left one.
 - New and resized cells are legalized around the locked others, the touched nets are routed again, and the round counts fanout once more on the result and stops if a signal net is still over 8.
 
 Correlation with sign-off
