@@ -12,13 +12,13 @@ The picture shows the routed design of run 24, release 1.1 (`make picture`), dra
 |---|---|---|---|---|---|---|
 | 1.0 | run 23 | 21a1d12 | `SIGNOFF PASS` | `SIGNOFF PASS` | clock tree check failed (`clk_core` skew 0.611 ns against 0.6) | 153.0 mW |
 | 1.1 | run 24 | 3ebd8ed | `SIGNOFF PASS` | `SIGNOFF PASS` | all pass | 153.7 mW |
-| 1.2 | not released: run 34 (2df2109, third ECO round on from d9f1a9a) | d9f1a9a | `SIGNOFF FAIL` (slack: one hold path 3.9 ps short at the fast corner, `row1.wdata[54]_reg` to `row1.wdata_q[54]_reg`) | `SIGNOFF FAIL` (the same `slack` item; [runs/run34_release.txt](runs/run34_release.txt)) | all pass (`clk_core` insertion 2.176 ns, skew 0.558 ns) | 90.9 mW (sign-off `power_mw`, run 34) |
+| 1.2 | not released: run 35 (the second ECO round on of 33a261d, on run 34's first-round database) | 33a261d | `SIGNOFF PASS` (hold +0.049 ns, setup +0.183 ns; [runs/run35_signoff.txt](runs/run35_signoff.txt)) | not run | all pass (`clk_core` insertion 2.198 ns, skew 0.580 ns) | 90.9 mW (sign-off `power_mw`, run 35) |
 
 Each release builds from its commit with `make signoff`. The table of targets below is that of **release 1.1**, the signed-off build.
 
 **Release 1.1** is the build of run 24: `make signoff` in a clean clone of commit 3ebd8ed (RTL frozen at 89a5844), `build/` linked to an empty folder, every stage on 8 threads, in one go from synthesis to the own checks. Its sign-off run ended **`SIGNOFF PASS`** (28 checks passed, 6 not applicable; [runs/run24_signoff.txt](runs/run24_signoff.txt)), and `signoff run signoff/vdec.toml --release --out build/signoff/release` on the same build ended **`SIGNOFF PASS`** (29 passed; `lock` not applicable in the clone, which has no locked limits beside it, and passing in the repository; [runs/run24_release.txt](runs/run24_release.txt)); signoff/pending is empty. Every one of the project's own checks passed ([runs/run24_own_checks.txt](runs/run24_own_checks.txt)), so `make signoff` exited without error.
 
-**Main, toward release 1.2**, is not signed off. Run 34 is `make signoff` in a clean clone of 2df2109 (8 threads, `build/` linked to an empty folder). While its second ECO round ran, the clone's working tree was moved to d9f1a9a, whose only flow change is the third ECO round's script (flow/eco_electrical.tcl), so that round and every later stage ran d9f1a9a's flow on the stages before it, whose inputs are the same at both commits; it is not a clean build of one commit. Its sign-off ([runs/run34_signoff.txt](runs/run34_signoff.txt)) reads the workload at 90.9 mW (goal 130 mW, met; release 1.1 153.7 mW), setup +0.181 ns, and passes 27 checks, `electrical` included, but fails `slack` on one hold path (the release run of the same build too, [runs/run34_release.txt](runs/run34_release.txt)), 3.9 ps short at the fast corner in both modes ([runs/run34_worst_paths.txt](runs/run34_worst_paths.txt)): the third round sized up the drive-4 leaf above the launching register `row1.wdata[54]_reg` and put the capturing register's branch behind a new buffer, and repaired hold on estimated wires before routing them. Every own check passes ([runs/run34_own_checks.txt](runs/run34_own_checks.txt)): `clk_core` insertion 2.176 ns and skew 0.558 ns, SRAM leads 0.054 to 0.159 ns, the cell list, hold cells (1.05%), scan shift, and the four-state reset simulation on the synthesized and final netlists, which failed in run 32 and now passes since the request word of `u_ref` is reset (doc/clock_gating.rst, section Request word reset). Power by class ([runs/run34_power_breakdown.txt](runs/run34_power_breakdown.txt), scripts/power/signoff_breakdown.py): clock network 29.4 mW (4,141 buffers and 890 gates), flops 30.1 mW, logic 18.8 mW, SRAMs 12.5 mW; in run 23, release 1.0, sign-off's classes read clock network 64.7 mW, flops 57.4 mW, logic 18.4 mW and SRAMs 12.5 mW. The layout of run 34 is [runs/run34_final.png](runs/run34_final.png). Open for release 1.2: the hold path (a hold-only ECO round on the third round's extraction), then a clean `make signoff` of one commit and the release run, the integration notes' tables from that build (scripts/integration_tables.py ran on run 32's build), and release 1.1's per-instance baseline.
+**Main, toward release 1.2**, is not yet released. Commit 33a261d moves the clock steps of the third ECO round (sizing slow clock stages above the latest `clk_core` pins, and a buffer for a clock net over the fanout limit) into the second round (flow/eco_clock_steps.tcl), so that the third round's hold repair times them on their routed wires (doc/flow.rst, section Second ECO round). Run 35 ran the second and third rounds and every later stage of 33a261d on run 34's first-round database, which the clean build of 33a261d writes byte for byte, and its sign-off ended `SIGNOFF PASS` with every own check passing: hold +0.049 ns, setup +0.183 ns, 90.9 mW, `clk_core` skew 0.580 ns ([runs/run35_signoff.txt](runs/run35_signoff.txt), [runs/run35_own_checks.txt](runs/run35_own_checks.txt), [runs/run35_worst_paths.txt](runs/run35_worst_paths.txt)). It is not a clean build of one commit; the clean `make signoff` of 33a261d and the release run are release 1.2's record. Run 34 is `make signoff` in a clean clone of 2df2109 (8 threads, `build/` linked to an empty folder). While its second ECO round ran, the clone's working tree was moved to d9f1a9a, whose only flow change is the third ECO round's script (flow/eco_electrical.tcl), so that round and every later stage ran d9f1a9a's flow on the stages before it, whose inputs are the same at both commits; it is not a clean build of one commit. Its sign-off ([runs/run34_signoff.txt](runs/run34_signoff.txt)) reads the workload at 90.9 mW (goal 130 mW, met; release 1.1 153.7 mW), setup +0.181 ns, and passes 27 checks, `electrical` included, but fails `slack` on one hold path (the release run of the same build too, [runs/run34_release.txt](runs/run34_release.txt)), 3.9 ps short at the fast corner in both modes ([runs/run34_worst_paths.txt](runs/run34_worst_paths.txt)): the third round sized up the drive-4 leaf above the launching register `row1.wdata[54]_reg` and put the capturing register's branch behind a new buffer, and repaired hold on estimated wires before routing them. Every own check passes ([runs/run34_own_checks.txt](runs/run34_own_checks.txt)): `clk_core` insertion 2.176 ns and skew 0.558 ns, SRAM leads 0.054 to 0.159 ns, the cell list, hold cells (1.05%), scan shift, and the four-state reset simulation on the synthesized and final netlists, which failed in run 32 and now passes since the request word of `u_ref` is reset (doc/clock_gating.rst, section Request word reset). Power by class ([runs/run34_power_breakdown.txt](runs/run34_power_breakdown.txt), scripts/power/signoff_breakdown.py): clock network 29.4 mW (4,141 buffers and 890 gates), flops 30.1 mW, logic 18.8 mW, SRAMs 12.5 mW; in run 23, release 1.0, sign-off's classes read clock network 64.7 mW, flops 57.4 mW, logic 18.4 mW and SRAMs 12.5 mW. The layout of run 34 is [runs/run34_final.png](runs/run34_final.png). Open for release 1.2: the hold path (a hold-only ECO round on the third round's extraction), then a clean `make signoff` of one commit and the release run, the integration notes' tables from that build (scripts/integration_tables.py ran on run 32's build), and release 1.1's per-instance baseline.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -52,8 +52,8 @@ Closed: the specification, the reference model and its cases, the testbench with
 
 Open:
 
-- Release 1.2 and the power goal of 130 mW: run 34 meets the goal (90.9 mW) and every own check, and misses sign-off hold by 3.9 ps on one path (above). The RTL changed after its freeze for the clock gating (14c6f22) and the request word reset (2df2109); the bench passes all twelve runs at 253 cycles a macroblock, coverage and mutants pass their bars, and `make gating-equiv` proves the gated RTL equal to release 1.1's with every gate as a wire and the reset applied to the reference as a patch.
-- The third ECO round sizes clock buffers and buffers clock nets after the hold repair's estimate; in run 34 that left the one hold miss above.
+- Release 1.2 and the power goal of 130 mW: run 35 (33a261d's second ECO round on, on run 34's first-round database) passes sign-off at 90.9 mW with every own check; the clean `make signoff` of 33a261d and its release run are not yet recorded. Run 34 missed sign-off hold by 3.9 ps on one path (above). The RTL changed after its freeze for the clock gating (14c6f22) and the request word reset (2df2109); the bench passes all twelve runs at 253 cycles a macroblock, coverage and mutants pass their bars, and `make gating-equiv` proves the gated RTL equal to release 1.1's with every gate as a wire and the reset applied to the reference as a patch.
+- The clock fanout buffer that the second round adds (run 35: one, above two branches of `clk_core`) is timed on a placement estimate in that round; its routed stage was 75 ps longer than the estimate in run 34, and the registers below it became the latest `clk_core` pins in run 35 (skew 0.580 ns against the limit of 0.6).
 - Release 1.1's power by class is known from its tree stage (runs/run25_power_cts.txt) and from run 23's sign-off classes, not from sign-off's per-instance report: no sign-off build of release 1.1 was repeated to read its power/instances.tsv. scripts/power/signoff_breakdown.py ran on runs 32 and 34 (runs/run32_power_breakdown.txt, runs/run34_power_breakdown.txt); scripts/integration_tables.py wrote all six tables from run 32's build and has not yet written doc/release/, since no 1.2 release build exists.
 - Four mutants survive on the gated RTL (listed in doc/clock_gating.rst). The testbench is held as released, so no test was added for them.
 - The clock gates' own branches still use `sg13g2_buf_16`, because the tree builder names no other buffer for them; sizing them after the builder put the skew over its limit (run 26).
