@@ -53,7 +53,7 @@ Closed: the specification, the reference model and its cases, the testbench with
 Open:
 
 - Release 1.2 and the power goal of 130 mW: run 35 (33a261d's second ECO round on, on run 34's first-round database) passes sign-off at 90.9 mW with every own check; the clean `make signoff` of 33a261d and its release run are not yet recorded. Run 34 missed sign-off hold by 3.9 ps on one path (above). The RTL changed after its freeze for the clock gating (14c6f22) and the request word reset (2df2109); the bench passes all twelve runs at 253 cycles a macroblock, coverage and mutants pass their bars, and `make gating-equiv` proves the gated RTL equal to release 1.1's with every gate as a wire and the reset applied to the reference as a patch.
-- The clock fanout buffer that the second round adds (run 35: one, above two branches of `clk_core`) is timed on a placement estimate in that round; its routed stage was 75 ps longer than the estimate in run 34, and the registers below it became the latest `clk_core` pins in run 35 (skew 0.580 ns against the limit of 0.6).
+- `clk_core` skew stands 20 ps under its limit of 0.6 ns in run 35 (0.580 ns). Its latest pins are `row0.wdata` registers behind the clock gate copy `u_ovl.u_low_cg.u_icg_split4`, fed by `clkbuf_leaf_143_clk_core`, which the second round sized from drive 4 to 8 (0.552 ns predicted on the first round's extraction, 0.579 ns read after that round's routing). The clock fanout buffer that the round adds is timed on a placement estimate in that round; in run 34 its routed stage was 75 ps longer than that estimate.
 - Release 1.1's power by class is known from its tree stage (runs/run25_power_cts.txt) and from run 23's sign-off classes, not from sign-off's per-instance report: no sign-off build of release 1.1 was repeated to read its power/instances.tsv. scripts/power/signoff_breakdown.py ran on runs 32 and 34 (runs/run32_power_breakdown.txt, runs/run34_power_breakdown.txt); scripts/integration_tables.py wrote all six tables from run 32's build and has not yet written doc/release/, since no 1.2 release build exists.
 - Four mutants survive on the gated RTL (listed in doc/clock_gating.rst). The testbench is held as released, so no test was added for them.
 - The clock gates' own branches still use `sg13g2_buf_16`, because the tree builder names no other buffer for them; sizing them after the builder put the skew over its limit (run 26).
