@@ -243,3 +243,33 @@ The four-state reset simulation (``scripts/reset_x_sim.sh``) failed on the synth
 ``reqf_data`` and ``sec_len`` now take the block's asynchronous reset, to 0, and their gate also opens in reset, as the other reset groups' gates do. Every flip-flop of the kit has a reset pin, so the change adds no cell. Synthesis of the changed RTL passes the four-state simulation (2,700 ``clk_core`` and 3,024 ``clk_fab`` cycles, 0 unknown), the bench passes its twelve runs at 253 cycles a macroblock, and mutants (28 of 30, 18 of 20) and coverage pass as before.
 
 The register is not equal to release 1.1's during reset, so the equivalence check applies the change to the release 1.1 reference before the proof: scripts/gating_equiv_ref holds it as a patch with its reason, and ``make gating-equiv`` applies every patch there for its reference and names their count in its result. Without the patch 122 of the 53,878 points stay unproven (the request word and the request FIFO storage that it feeds); with it all 53,878 are proven.
+
+Surviving mutants
+-----------------
+
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic. On the gated RTL (commit 33a261d, run 35) the bench caught 28 of 30 and 18 of 20, above the bars of 85% and 70%, and five more were proved equivalent and replaced. Four survive. The bench and its cases are held as released 1.1, so no test was added for them; they stay listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - Mutant
+     - Draw
+     - Change, as sign-off reports it
+     - What is known
+   * - 3
+     - all
+     - ``rtl/vdec_mc_hlane.sv`` line 114: ``u_mc.g_hlane[3].u_hlane.total[17]`` stuck at 0 in the shift by 7
+     - The survivor of release 1.1, argued to change no output in the verification notes (section Mutants) and checked in part by ``scripts/mutant_hsum_proof.sh``.
+   * - 20
+     - all
+     - ``rtl/vdec_cg.sv`` line 9: the clock inverted at the ``CLK`` pin of ``u_reqf.g_mem[1].u_cg.u_icg``
+     - Not analysed in full. The bench simulates the RTL without delays, where registers clocked on the other edge of a gated clock can take the same values; such a fault is one of timing, which the bench does not model.
+   * - 92
+     - control
+     - ``rtl/vdec_mc.sv`` line 109: ``mb_fire`` inverted as the condition of the ``cur_*`` registers' load, in the logic of ``u_mc.cur_intra``
+     - Not analysed. The same registers are gated with ``mb_fire`` (table above), so with the condition inverted they would keep their reset values; why no bench run sees that has not been read.
+   * - 106
+     - control
+     - ``rtl/vdec_cmd.sv`` line 762: ``head_kind == K_VECTOR`` stuck at 1 in ``u_cmd.g_slot[4].vec_load``
+     - ``vec_load`` is the enable of slot 4's vector gate. Stuck at 1, the gate also opens for other words written to slot 4. Whether every register behind it keeps a load condition of its own, which would make the mutant change no output, has not been checked; sign-off's proof did not replace it.
