@@ -247,7 +247,7 @@ The register is not equal to release 1.1's during reset, so the equivalence chec
 Surviving mutants
 -----------------
 
-Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic. On the gated RTL (commit 33a261d, run 35) the bench caught 28 of 30 and 18 of 20, above the bars of 85% and 70%, and five more were proved equivalent and replaced. Four survive. The bench and its cases are held as released 1.1, so no test was added for them; they stay listed here.
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic. On the gated RTL (commit 33a261d, run 35) the bench caught 28 of 30 and 18 of 20, above the bars of 85% and 70%, and five more were proved equivalent and replaced. Four survive. The bench and its cases are held as released 1.1, so no test was added for them; they stay listed here. Mutants 92 and 106 change the block's ports, so they are gaps of the bench, not equivalent mutants. ``scripts/mutants/mutant_witness.sh`` builds the RTL and a mutated copy of it around a harness of its own (``scripts/mutants/witness_tb.sv``, with the bench's AXI memory model), drives a stimulus that reaches the mutant, and compares the port traces in time and value. It passes when they differ, and with ``none`` in place of a mutant number it fails, since the two copies are then the same.
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +268,8 @@ Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control
    * - 92
      - control
      - ``rtl/vdec_mc.sv`` line 109: ``mb_fire`` inverted as the condition of the ``cur_*`` registers' load, in the logic of ``u_mc.cur_intra``
-     - Not analysed. The same registers are gated with ``mb_fire`` (table above), so with the condition inverted they would keep their reset values; why no bench run sees that has not been read.
+     - Changes the ports' timing, not their values. ``cur_intra`` is clocked through ``u_mb_cg``, whose enable is ``mb_fire`` in operation, so a clock edge never comes with the inverted condition true and the register stays at its reset value of 0. Intra blocks are then fetched and interpolated like inter blocks in ``u_mc``, whose prediction ``u_ovl`` ignores for intra blocks, so every pixel keeps its value, but ``cmd_ready``, ``pix_valid`` and ``m_axi_rready`` move in time in the ten bench runs that carry intra macroblocks. The bench checks pixel values, their order and the protocol, and measures cycles only in the ``workload`` run, which has no intra macroblock. ``scripts/mutants/mutant_witness.sh 92`` shows the shift (on a picture of four intra, one partly intra and three inter macroblocks the first pixel group leaves 6 core cycles later and the last 236 cycles later, with all 386 pixel beats and all 148 read requests the same).
    * - 106
      - control
      - ``rtl/vdec_cmd.sv`` line 762: ``head_kind == K_VECTOR`` stuck at 1 in ``u_cmd.g_slot[4].vec_load``
-     - ``vec_load`` is the enable of slot 4's vector gate. Stuck at 1, the gate also opens for other words written to slot 4. Whether every register behind it keeps a load condition of its own, which would make the mutant change no output, has not been checked; sign-off's proof did not replace it.
+     - Changes pixel values, under a stall that no bench run reaches. Stuck at 1, ``vec_load`` writes any word at the head of the input stage into the vectors of slot 4 while slot 4 is the write slot. A free slot's vectors are written again by its own header, so the stray loads matter only when the header FIFO is full with its oldest entry in slot 4 and a coefficient word waits at the head. In the bench the FIFO is full only in the ``inter_p`` run, and never at that pointer phase. ``scripts/mutants/mutant_witness.sh 106`` drives that case with the east port stalled: the macroblock in slot 4 leaves with coefficient data as its motion vectors, and its reference request and pixels differ (66 of 554 pixel beats and 37 of 518 read requests).
