@@ -247,7 +247,7 @@ The register is not equal to release 1.1's during reset, so the equivalence chec
 Surviving mutants
 -----------------
 
-Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic. On the gated RTL (commit 33a261d, run 35) the bench caught 28 of 30 and 18 of 20, above the bars of 85% and 70%, and five more were proved equivalent and replaced. Four survive. The bench and its cases are held as released 1.1, so no test was added for them; they stay listed here. Mutants 92 and 106 change the block's ports, so they are gaps of the bench, not equivalent mutants. ``scripts/mutants/mutant_witness.sh`` builds the RTL and a mutated copy of it around a harness of its own (``scripts/mutants/witness_tb.sv``, with the bench's AXI memory model), drives a stimulus that reaches the mutant, and compares the port traces in time and value. It passes when they differ, and with ``none`` in place of a mutant number it fails, since the two copies are then the same.
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in control logic. On the gated RTL (runs 35 and 36, the latter release 1.2) the bench caught 28 of 30 and 18 of 20, above the bars of 85% and 70%, and five more were proved equivalent and replaced. Four survive. The bench and its cases are held as released 1.1, so no test was added for them; they stay listed here. Mutants 92 and 106 change the block's ports, so they are gaps of the bench, not equivalent mutants. ``scripts/mutants/mutant_witness.sh`` builds the RTL and a mutated copy of it around a harness of its own (``scripts/mutants/witness_tb.sv``, with the bench's AXI memory model), drives a stimulus that reaches the mutant, and compares the port traces in time and value. It passes when they differ, and with ``none`` in place of a mutant number it fails, since the two copies are then the same.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Integration of the vdec block
 =============================
 
-The block ``vdec`` is a flat hard macro of 2,756.16 by 1,848.42 um on IHP SG13G2, with its origin at the south-west corner. It takes the command stream of the codec DSP at its west edge, reads reference samples over an AXI4 read port at its north edge and sends reconstructed samples to the loop filter at its east edge. Its clock, reset and test pins stand at the centre of the south edge, except ``clk_fab`` and ``fab_rst_n``, which stand among the AXI pins. You build it in from the GDS and netlist in ``build/vdec/`` and the abstract, constraints, timing models and parasitics in ``build/vdec/views/``. The constraints are ``vdec_func.sdc`` for functional mode and ``vdec_shift.sdc`` for shift mode. The measured figures below come from run 23, release 1.0, unless the text names another source; they have not been redrawn for run 24. Run 24, release 1.1, gives each lone register of the clock tree a leaf buffer of its own, passes every check of the sign-off command in its full and its release run and every own check, with ``clk_core`` skew 0.441 ns and insertion 2.421 ns at the slow corner (late, 5% derate); its clock arrivals at each corner are in the run 24 clock reports of the runs folder and its interface read-back in the run 24 read-back report. Run 23 read 0.611 ns of ``clk_core`` skew against the limit of 0.6 ns.
+The block ``vdec`` is a flat hard macro of 2,757.60 by 1,848.42 um on IHP SG13G2, with its origin at the south-west corner. It takes the command stream of the codec DSP at its west edge, reads reference samples over an AXI4 read port at its north edge and sends reconstructed samples to the loop filter at its east edge. Its clock, reset and test pins stand at the centre of the south edge, except ``clk_fab`` and ``fab_rst_n``, which stand among the AXI pins. You build it in from the GDS and netlist in ``build/vdec/`` and the abstract, constraints, timing models and parasitics in ``build/vdec/views/``. The constraints are ``vdec_func.sdc`` for functional mode and ``vdec_shift.sdc`` for shift mode. The measured figures below come from run 36, release 1.2 (``make signoff`` of commit 7c23ddc and the release run on the same build), unless the text names another source. Every table headed run 36 is written by ``scripts/integration_tables.py`` from that build's reports and its release run's ``report.json`` into ``doc/release/``. Release 1.2 gates the clock of registers that hold their value in most cycles (the clock gating document), which takes the power at the workload from 153.7 mW in release 1.1 to 90.9 mW; the ports, their budgets and the constraints are those of release 1.1, and the die is 1.44 um wider.
 
 Clocks
 ------
@@ -36,106 +36,15 @@ The block runs on two clocks that you may take from unrelated sources. Every pat
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Balance your clock tree to the block's arrival at its flops. The table gives the rising-edge arrival from each clock port at every flop and SRAM clock pin of run 23's routed design, on its final extraction (nominal capacitance) with each corner's Liberty (for the standard cells the copy that sign-off reads, in the flow's platform folder) and without the on-chip variation derates. The functional constraints' late derate of 5% raises every figure by 5%, which is how the clock tree check reads the slow corner. ``clk_core`` reaches 14,256 pins (14,248 flops and the 8 SRAMs) and ``clk_fab`` 1,548 flops.
+Balance your clock tree to the block's arrival at its flops. The table gives the rising-edge arrival from each clock port at every flop and SRAM clock pin of run 36's routed design, on its final extraction (nominal capacitance) with each corner's Liberty (for the standard cells the copy that sign-off reads, in the flow's platform folder) and without the on-chip variation derates. The functional constraints' late derate of 5% raises every figure by 5%, which is how the clock tree check reads the slow corner. ``clk_core`` reaches 14,256 pins (14,248 flops and the 8 SRAMs) and ``clk_fab`` 1,548 flops.
 
 The port budgets count from the last column, the mean arrival at the flops that sign-off measures with the wire capacitance of the extraction scaled by 1.12 at the slow corner and 0.88 at the fast one. Each corner's parasitics and timing model in ``build/vdec/views/`` are written on the extraction scaled in the same way (1.0 at the typical corner).
 
-.. list-table:: Clock arrival, run 23
-   :header-rows: 1
-   :widths: 14 16 14 14 14 14 14
-
-   * - Clock
-     - Corner
-     - Earliest (ns)
-     - Mean (ns)
-     - Latest (ns)
-     - Skew (ns)
-     - Sign-off mean (ns)
-   * - ``clk_core``
-     - slow
-     - 1.756
-     - 2.036
-     - 2.333
-     - 0.577
-     - 2.088
-   * - ``clk_core``
-     - typical
-     - 1.153
-     - 1.333
-     - 1.593
-     - 0.440
-     - 1.333
-   * - ``clk_core``
-     - fast
-     - 0.814
-     - 0.935
-     - 1.183
-     - 0.369
-     - 0.913
-   * - ``clk_fab``
-     - slow
-     - 1.143
-     - 1.274
-     - 1.303
-     - 0.159
-     - 1.323
-   * - ``clk_fab``
-     - typical
-     - 0.753
-     - 0.840
-     - 0.862
-     - 0.109
-     - 0.841
-   * - ``clk_fab``
-     - fast
-     - 0.527
-     - 0.590
-     - 0.609
-     - 0.082
-     - 0.569
+.. include:: release/clock_arrival.rst
 
 The corners are slow (slow_1p08V_125C), typical (typ_1p20V_25C) and fast (fast_1p32V_m40C for the cells, with the SRAMs' fast_1p32V_m55C view, the nearest that the kit characterizes).
 
-.. list-table:: SRAM clock pin arrival, run 23
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Clock pin
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
-   * - ``win0.macro/A_CLK``
-     - 1.887
-     - 1.236
-     - 0.873
-   * - ``win1.macro/A_CLK``
-     - 1.756
-     - 1.153
-     - 0.816
-   * - ``row0.macro/A_CLK``
-     - 2.035
-     - 1.354
-     - 0.970
-   * - ``row1.macro/A_CLK``
-     - 1.987
-     - 1.302
-     - 0.921
-   * - ``row2.macro/A_CLK``
-     - 1.888
-     - 1.242
-     - 0.884
-   * - ``bp0.macro/A_CLK``
-     - 1.887
-     - 1.236
-     - 0.871
-   * - ``bp1.macro/A_CLK``
-     - 1.762
-     - 1.155
-     - 0.814
-   * - ``bp2.macro/A_CLK``
-     - 1.949
-     - 1.287
-     - 0.917
+.. include:: release/sram_arrival.rst
 
 ``scripts/clock_report.tcl`` measures one corner in each OpenROAD session and writes ``clock_report_CORNER.txt`` with the figures with and without the derates. It reads ``build/vdec/final.odb`` and ``build/vdec/final.spef`` unless ``CHECK_DB`` and ``CHECK_SPEF`` name others, and it stops if a clock net has no parasitics. Run it from the repository root once for each of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``::
 
@@ -170,7 +79,7 @@ Both resets are active low. Each is asserted asynchronously and released through
      - ``m_axi_rready`` rises at edge 3 of ``clk_fab``, so the first read beat can be taken at edge 4. Requests resume as the core queues them.
      - ``cmd_err`` stays set until the next configuration packet loads.
 
-Edge 4 of ``clk_core`` after every core reset and edge 4 of ``clk_fab`` after a fabric reset alone are stated in the interface document (section Resets) and checked by the testbench (Verification, section Checks). The following figures are not stated there and come from an RTL simulation of the frozen RTL (89a5844): ``m_axi_rready`` high in every fabric cycle of a core reset, ``cmd_err`` first high at the fifth core edge after ``fab_rst_n`` falls, and a five-word configuration packet accepted while the fabric was in reset. At power-on the same simulation released the fabric 10 core cycles before the core, the core 10 core cycles before the fabric, and both in the same cycle. In each order the first command word was accepted at edge 4 of ``clk_core`` and ``m_axi_rready`` was high at edge 4 of ``clk_fab``. A fabric reset that ended after the core reset did not set ``cmd_err``.
+Edge 4 of ``clk_core`` after every core reset and edge 4 of ``clk_fab`` after a fabric reset alone are stated in the interface document (section Resets) and checked by the testbench (Verification, section Checks). The following figures are not stated there and come from an RTL simulation of the frozen RTL (89a5844): ``m_axi_rready`` high in every fabric cycle of a core reset, ``cmd_err`` first high at the fifth core edge after ``fab_rst_n`` falls, and a five-word configuration packet accepted while the fabric was in reset. At power-on the same simulation released the fabric 10 core cycles before the core, the core 10 core cycles before the fabric, and both in the same cycle. In each order the first command word was accepted at edge 4 of ``clk_core`` and ``m_axi_rready`` was high at edge 4 of ``clk_fab``. A fabric reset that ended after the core reset did not set ``cmd_err``. The RTL changed after that freeze for the clock gating and the reset of the reference fetcher's request word (the clock gating document); this simulation was not repeated on release 1.2's RTL. Release 1.2's bench checks the edges stated in the interface document in all twelve runs, and the four-state reset simulation (``scripts/reset_x_sim.sh``) passes on run 36's synthesized and final netlists.
 
 Because the block forgets its outstanding bursts on a fabric reset, reset your side of the AXI port with ``fab_rst_n`` as well, so that no beat of a burst issued before the reset arrives after it. The testbench holds the core reset low for 5 core cycles and the fabric reset for 6 fabric cycles. Shorter pulses were not simulated. Keep ``test_mode`` low in functional mode, because it bypasses both synchronizers.
 
@@ -213,93 +122,20 @@ The reset ports are asynchronous. The constraints bound the path from each to it
 
 In functional mode the scan ports carry no function. ``scan_out`` then follows the last flop of each chain, so ignore it, and ``scan_in`` may hold any value. The constraints bound both to one core period without a hold check. The constraints drive every input, the clocks included, from an ``sg13g2_buf_4`` and load every port with 10 fF. The Liberty models leave that driver out, so that your own drivers are counted once.
 
-The hand-off views are read back into a small top level that applies these budgets (``make views-readback``). The model figure is the setup time of an input, or the clock-to-output delay of an output at 10 fF, with the late derate of 1.05. The limit is the period less the setup uncertainty and the budget, moved by the insertion delay of the timing model (1.836 ns for ``clk_core`` and 0.993 ns for ``clk_fab`` at the slow corner). The slack also counts the ``sg13g2_buf_4`` driver of an input. Ten outputs have no arc because they are tied to a constant (``m_axi_araddr[0]`` to ``m_axi_araddr[3]`` and ``m_axi_arlen[2]`` to ``m_axi_arlen[7]``).
+The hand-off views are read back into a small top level that applies these budgets (``make views-readback``). The model figure is the setup time of an input, or the clock-to-output delay of an output at 10 fF, with the late derate of 1.05. The limit is the period less the setup uncertainty and the budget, moved by the insertion delay of the timing model (1.607 ns for ``clk_core`` and 1.235 ns for ``clk_fab`` at the slow corner in run 36). The slack also counts the ``sg13g2_buf_4`` driver of an input. Ten outputs have no arc because they are tied to a constant (``m_axi_araddr[0]`` to ``m_axi_araddr[3]`` and ``m_axi_arlen[2]`` to ``m_axi_arlen[7]``).
 
-.. list-table:: Interface read-back at the slow corner, run 23
-   :header-rows: 1
-   :widths: 24 12 14 14 14 22
-
-   * - Ports
-     - Count
-     - Model (ns)
-     - Limit (ns)
-     - Slack (ns)
-     - Worst port
-   * - ``cmd_*`` inputs
-     - 65
-     - 2.029
-     - 2.931
-     - 0.883
-     - ``cmd_data[52]``
-   * - ``cmd_*`` outputs
-     - 3
-     - 3.439
-     - 6.603
-     - 3.164
-     - ``cmd_fault``
-   * - ``pix_*`` inputs
-     - 1
-     - 1.814
-     - 2.531
-     - 0.688
-     - ``pix_ready``
-   * - ``pix_*`` outputs
-     - 66
-     - 4.322
-     - 6.203
-     - 1.880
-     - ``pix_data[50]``
-   * - ``m_axi_*`` inputs
-     - 133
-     - 1.242
-     - 2.555
-     - 1.292
-     - ``m_axi_rvalid``
-   * - ``m_axi_*`` outputs
-     - 32
-     - 3.491
-     - 4.541
-     - 1.050
-     - ``m_axi_araddr[22]``
+.. include:: release/readback.rst
 
 The pins stand in the order of ``constraints/vdec.pins``, packed at 0.96 um on Metal2 and 0.84 um on Metal3.
 
-.. list-table:: Pin places in the abstract, run 23
-   :header-rows: 1
-   :widths: 12 12 30 30 16
+.. include:: release/pins.rst
 
-   * - Edge
-     - Layer
-     - First pin
-     - Last pin
-     - Pins
-   * - West
-     - Metal3
-     - ``cmd_data[0]``, y 910.56 um
-     - ``cmd_fault``, y 966.84 um
-     - 68
-   * - East
-     - Metal3
-     - ``pix_data[0]``, y 940.80 um
-     - ``pix_last``, y 996.24 um
-     - 67
-   * - North
-     - Metal2
-     - ``m_axi_araddr[0]``, x 1,772.16 um
-     - ``m_axi_rdata[127]``, x 1,941.12 um
-     - 177
-   * - South
-     - Metal2
-     - ``scan_in[0]``, x 1,387.20 um
-     - ``scan_out[15]``, x 1,420.80 um
-     - 36
-
-``clk_core`` is at x 1,404.48 um on the south edge and ``clk_fab`` at x 1,813.44 um on the north edge.
+``clk_core`` is at x 1,405.44 um on the south edge and ``clk_fab`` at x 1,814.40 um on the north edge.
 
 Supplies and power
 ------------------
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside the block. Each supply pin is a set of 24 TopMetal2 straps, 2.2 um wide, that cross the block from the west edge to the east edge every 75.6 um, with ``VDD`` and ``VSS`` alternating 37.8 um apart. In run 23's abstract the lowest ``VSS`` strap has its lower edge at y 23.84 um and the lowest ``VDD`` strap at y 61.64 um. Signals are routed on Metal2 to Metal5, and the grid uses these layers:
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside the block. Each supply pin is a set of 24 TopMetal2 straps, 2.2 um wide, that cross the block from the west edge to the east edge every 75.6 um, with ``VDD`` and ``VSS`` alternating 37.8 um apart. In run 36's abstract the lowest ``VSS`` strap has its lower edge at y 23.84 um and the lowest ``VDD`` strap at y 61.64 um. Signals are routed on Metal2 to Metal5, and the grid uses these layers:
 
 .. list-table::
    :header-rows: 1
@@ -321,30 +157,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs' ``VDD!`
      - 2.2 um, every 75.6 um, west to east
      - Form the supply pins.
 
-.. list-table:: Power and static IR drop, run 23
-   :header-rows: 1
-   :widths: 50 50
+.. include:: release/power.rst
 
-   * - Figure
-     - Value
-   * - Power at the workload, typical corner
-     - 153.0 mW
-   * - of which clock network
-     - 64.7 mW
-   * - of which flops
-     - 57.4 mW
-   * - of which logic
-     - 18.4 mW
-   * - of which SRAMs
-     - 12.5 mW
-   * - of which leakage
-     - 0.03 mW
-   * - Static IR drop on ``VDD`` (limit 3%)
-     - 0.367% (4.40 mV)
-   * - Static IR drop on ``VSS`` (limit 3%)
-     - 0.380% (4.56 mV)
-
-The split is summed by cell from sign-off's per-instance power report (``build/signoff/vdec/power/instances.tsv``): the clock network is the clock buffers, dummy loads, delay buffers and clock gates, the flops are the scan flops, and logic is every other cell. The activity comes from the testbench's ``workload`` run (120 worst-case B macroblocks, both clocks at their functional periods), simulated without cell delays, so glitch power is left out. The IR drop takes every TopMetal2 pin shape as an ideal source, because the SoC's bump plan is not known, so it understates the drop. Feed every strap from your bumps or your top grid, and repeat the analysis with your real sources.
+The split in the table is sign-off's own, by its classes of cell. ``scripts/power/signoff_breakdown.py`` also sums sign-off's per-instance power report (``power/instances.tsv`` of the sign-off output) by the project's classes (``runs/run36_power_breakdown.txt``): in run 36 the clock network, that is the clock buffers and clock gates, takes 29.5 mW, the flops 30.1 mW (19.6 mW behind a clock gate and 10.5 mW directly on the tree), logic 18.8 mW and the SRAMs 12.5 mW. The activity comes from the testbench's ``workload`` run (120 worst-case B macroblocks, both clocks at their functional periods), simulated without cell delays, so glitch power is left out. The IR drop takes every TopMetal2 pin shape as an ideal source, because the SoC's bump plan is not known, so it understates the drop. Feed every strap from your bumps or your top grid, and repeat the analysis with your real sources.
 
 Test mode and scan chains
 -------------------------
@@ -375,28 +190,9 @@ In shift mode every clock gate is open and every SRAM is disabled (``A_MEN`` low
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and each chain is clocked by one clock only.
 
-.. list-table:: Scan chains, run 23
-   :header-rows: 1
-   :widths: 40 20 20 20
+.. include:: release/chains.rst
 
-   * - Chains
-     - Clock
-     - Flops each
-     - Flops
-   * - 0, 3, 7, 10
-     - ``clk_core``
-     - 1,017
-     - 4,068
-   * - 1, 2, 4, 5, 6, 8, 9, 11, 12, 13
-     - ``clk_core``
-     - 1,018
-     - 10,180
-   * - 14, 15
-     - ``clk_fab``
-     - 774
-     - 1,548
-
-``build/vdec/chains.txt`` lists every flop of the chains, one a line with its chain, position and clock, position 0 being the flop that ``scan_in[k]`` feeds. ``scripts/scan_shift_sim.sh`` shifted 192 bits through each chain of run 23's final netlist with no mismatch (3,072 bits in all).
+``build/vdec/chains.txt`` lists every flop of the chains, one a line with its chain, position and clock, position 0 being the flop that ``scan_in[k]`` feeds. ``scripts/scan_shift_sim.sh`` shifted 192 bits through each chain of run 36's final netlist with no mismatch (3,072 bits in all).
 
 SRAM test pins
 --------------
@@ -426,12 +222,12 @@ The SRAM wrappers tie the macros' test pins inside the block, each tied pin with
      - request, 0 while ``scan_en`` is high
      - the wrapper's request register, through a delay cell
 
-In run 23's netlist (the same tie cells as run 22's: 872 tie-low and 11,986 tie-high cells in all, every one placed before the tree) that makes 142 tie-low and 65 tie-high cells at each 512x64 SRAM and 46 and 1 at each 512x16 SRAM.
+In run 36's netlist (872 tie-low and 11,954 tie-high cells in all, every one placed before the tree) that makes 142 tie-low and 65 tie-high cells at each 512x64 SRAM and 46 and 1 at each 512x16 SRAM.
 
 Layout checks
 -------------
 
-.. list-table:: DRC and LVS, run 23
+.. list-table:: DRC and LVS, run 36
    :header-rows: 1
    :widths: 26 18 56
 
@@ -442,8 +238,8 @@ Layout checks
      - no marker
      - 590 KLayout rules, with the SRAMs as black boxes
    * - Extra rules
-     - not run
-     - Left out above 10,000 cells. On run 16's GDS five of their parts ended with no marker, and the first (181 rules from NW.a on) had not ended after 115 minutes.
+     - not ended
+     - Left out of the sign-off run above 10,000 cells and run on their own. On run 32's GDS they ended with no marker (862 rules); on run 36's GDS they had not ended when these notes were written.
    * - Density rules
      - not run
      - The block draws no metal fill.
@@ -456,4 +252,4 @@ Run the extra and density rules on the chip's GDS, after your metal fill has fil
 Cell list
 ---------
 
-The block uses only cells of the yield-approved list, which the set-up stage (``flow/setup.tcl``, ``make setup``) derives from the slow-corner Liberty of the kit's standard cells by the rules of the implementation flow document (section Cell list). Run 23's list is ``build/vdec/cells_approved.txt``, with 63 cells. Of these, ``sg13g2_buf_16`` and ``sg13g2_inv_16`` may drive clock nets only (``cells_clock_only.txt``), and the 21 refused cells are in ``cells_dont_use.txt``. The cell list check (``scripts/check_cells.tcl``) found no instance outside the list in run 23's final database (``runs/run23_cell_list.txt``), and ``build/vdec/reports/check_cells.txt`` counts the instances by cell.
+The block uses only cells of the yield-approved list, which the set-up stage (``flow/setup.tcl``, ``make setup``) derives from the slow-corner Liberty of the kit's standard cells by the rules of the implementation flow document (section Cell list). Run 36's list is ``build/vdec/cells_approved.txt``, with 63 cells. Of these, ``sg13g2_buf_16`` and ``sg13g2_inv_16`` may drive clock nets only (``cells_clock_only.txt``), and the 21 refused cells are in ``cells_dont_use.txt``. The cell list check (``scripts/check_cells.tcl``) found no instance outside the list in run 36's final database (``runs/run36_cell_list.txt``), and ``build/vdec/reports/check_cells.txt`` counts the instances by cell.

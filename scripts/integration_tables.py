@@ -12,9 +12,9 @@ includes, so that every figure of the notes comes from one build:
   chains.rst         the scan chains of build/vdec/chains.txt
   power.rst          power and static IR drop of sign-off's report.json
 
-The names of sign-off's figures that it reads (a latency figure per clock and corner, the
-power split and the IR drop per net) have not yet been held against a sign-off run's
-report.json; the script stops where one is missing or ambiguous.
+It reads sign-off's clock arrival figure per clock and corner, its power classes and the IR
+drop per net from report.json, as run 36's release run wrote them, and stops where one is
+missing or ambiguous.
 
 usage: integration_tables.py --label LABEL [--build build/vdec] [--signoff build/signoff/vdec]
                              [--out doc/release]
