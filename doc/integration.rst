@@ -238,8 +238,8 @@ Layout checks
      - no marker
      - 590 KLayout rules, with the SRAMs as black boxes
    * - Extra rules
-     - not ended
-     - Left out of the sign-off run above 10,000 cells and run on their own. On run 32's GDS they ended with no marker (862 rules); on run 36's GDS they had not ended when these notes were written.
+     - no marker in five of six parts
+     - Left out of the sign-off run above 10,000 cells and run on their own. On run 32's GDS they ended with no marker (862 rules); on run 36's GDS five of their six parts ended with no marker (93 rules), and the first (179 rules from NW.a on) had not ended after 66 minutes.
    * - Density rules
      - not run
      - The block draws no metal fill.

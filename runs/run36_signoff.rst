@@ -58,7 +58,7 @@ Verdicts
 
 ``make signoff`` ended ``SIGNOFF PASS`` (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable) and exited without error: every own check passed (cells, clock tree, hold cells, floorplan, scan shift through all 16 chains with 3,072 bits and no mismatch, four-state reset on the synthesized and final netlists). Every figure of the sign-off run equals run 35's (power 90.912 mW, setup +0.183 ns, hold +0.047992 ns, 94,455 synthesized cells, die 5,097,203 um2), and so do the own checks' figures and the four surviving mutants, as the flow repeats at a fixed thread count. The release run on the same build ended ``SIGNOFF PASS`` (29 passed, ``record`` among them, which holds its figures to those that ``make signoff`` wrote to runs/signoff.csv; lock not applicable in the clone, which has no locked limits beside it; ``signoff lock`` passes in the repository), and its worst paths and the integration notes' tables read the same figures as the full run. signoff/pending is empty.
 
-The kit's extra DRC rules (signoff/vdec_extra_drc.toml, ``signoff run signoff/vdec_extra_drc.toml --only drc -j 5 --out build/signoff/extra_drc``) started on this build's GDS at 06:23, beside the sign-off and release runs, and had not ended when this record was written.
+The kit's extra DRC rules (signoff/vdec_extra_drc.toml, ``signoff run signoff/vdec_extra_drc.toml --only drc -j 5 --out build/signoff/extra_drc``) started on this build's GDS at 06:23, beside the sign-off and release runs. By 07:35 five of their six parts had ended with no marker (93 rules), and the first part (179 rules from NW.a on) had run 66 minutes without ending; the run was then stopped (``run36_extra_drc.txt``).
 
 Left as they are: ``clk_core`` skew is 20 ps under its limit, with the latest pins on ``row0.wdata`` registers behind the clock gate copy ``u_ovl.u_low_cg.u_icg_split4``. Four mutants survive (doc/clock_gating.rst, section Surviving mutants). The density rules were not run, and no metal fill is drawn.
 

@@ -47,7 +47,7 @@ Worst path of each mode and check in the release run of run 36 ([runs/run36_wors
 | Cells, buffers and ties aside | about 94,000, as first synthesized (locked ceiling 188,000) | 94,455 synthesized, 93,940 final | sign-off `size` |
 | Scan | full scan, 16 chains, one clock each | 15,796 flops in 16 chains, 3,072 bits shifted through with no mismatch | `scripts/scan_shift_sim.sh` |
 | Four-state reset | no control output unknown after reset | none, on the synthesized and the final netlist | `scripts/reset_x_sim.sh` |
-| DRC | no marker | 0 markers in the kit's main deck (590 rules); the extra rules had not ended on run 36's GDS at this commit; the density rules were not run | sign-off `drc`, signoff/vdec_extra_drc.toml |
+| DRC | no marker | 0 markers in the kit's main deck (590 rules); the extra rules ended with 0 markers in five of their six parts on run 36's GDS, and their first part (179 rules) had not ended after 66 minutes; the density rules were not run | sign-off `drc`, signoff/vdec_extra_drc.toml |
 | LVS, antennas, placement, routing | clean | clean | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at every corner and mode (fanout 8); clock pin slew 68.1 ps (limit 150) | sign-off `electrical`, `clocks` |
 | Bench, coverage, mutants, gate-level, equivalence | sign-off bars | 12 of 12 runs; coverage passes; 28 of 30 and 18 of 20 mutants caught (bars 85% and 70%), four survivors listed in doc/clock_gating.rst; gate-level and equivalence pass | sign-off |
@@ -66,9 +66,9 @@ Open:
 - The RTL simulation of the reset orders at power-on that the integration notes quote (section Resets) was run on the frozen RTL of release 1.1 and not repeated on release 1.2's RTL.
 - The clock gates' own branches still use `sg13g2_buf_16`, because the tree builder names no other buffer for them; sizing them after the builder put the skew over its limit (run 26).
 - The clock tree stage misses its own aims (0.5 ns of skew and 2.5 ns of insertion on placement estimates); the routed figures meet their limits. With the gated design the placement estimate no longer bounds the routed figures (run 29: 3.111 ns estimated, 3.214 ns routed), so tree changes are to be judged at global route.
-- `drc` runs the kit's main deck only (`decks.extra_rules = false`); signoff/vdec_extra_drc.toml runs the extra rules on their own. On run 32's GDS they ended with 862 rules and 0 markers in 64 minutes ([runs/run32_extra_drc.txt](runs/run32_extra_drc.txt)). On run 36's GDS, release 1.2, they started at 06:23 UTC beside the sign-off and release runs and had not ended when this commit was made. The density rules are not checked and no metal fill is drawn.
+- `drc` runs the kit's main deck only (`decks.extra_rules = false`); signoff/vdec_extra_drc.toml runs the extra rules on their own. On run 32's GDS they ended with 862 rules and 0 markers in 64 minutes ([runs/run32_extra_drc.txt](runs/run32_extra_drc.txt)). On run 36's GDS, release 1.2, five of their six parts ended with 0 markers (93 rules), and the first part (179 rules from NW.a on) had not ended after 66 minutes beside the sign-off and release runs, when the run was stopped ([runs/run36_extra_drc.txt](runs/run36_extra_drc.txt)). The density rules are not checked and no metal fill is drawn.
 - The IR figure feeds every TopMetal2 pin as an ideal source, because the SoC's bump plan is not known, so it understates the drop.
-- The third ECO round takes about 43 minutes for a few dozen nets, most of it in the router's first passes over the whole block.
+- Each ECO round reroutes a few dozen nets but takes 43 minutes on an idle machine (run 24) and 71 to 92 minutes in run 36 beside other runs, most of it in the router's first passes over the whole block.
 
 ## Building and testing
 
