@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-tests, signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and global placement with the floorplan check, and signoff's early run on the globally placed database. A clean clone with an empty HOME ran it in 9 minutes on 4 threads, with `lock` not applicable there because nothing beside the clone held the locked limits.
+It runs the model's self-tests, signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and global placement with the floorplan check, and signoff's early run on the globally placed database. A clean clone of dabe9fc with an empty HOME ran it in 698 s (12 minutes) on 4 threads beside other runs, with `lock` not applicable there because nothing beside the clone held the locked limits.
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/vdec.toml --record` in full into `build/signoff/vdec/` (writing runs/signoff.csv) and then the project's own checks (`make own-checks`). Every stage runs on 8 threads (`FLOW_THREADS` in flow/flow.mk), and the sign-off run with `-j 8`. In run 36, on a 15-core machine that also built run 37 at low priority until 05:14 UTC, the stages took 3 minutes to placement, 3 for the clock trees, 5 for global routing, 58 for detailed routing, 73, 92 and 71 for the three ECO rounds, and about 8 for the final database, GDS and views; the sign-off run took 23 minutes and the own checks about 5 minutes more, about 5 hours 40 minutes for `make signoff` in all. Run 24, release 1.1, took 3 hours 25 minutes on an otherwise idle machine. It ends with an error while any own check fails. `make stage-power STAGE_DB=build/vdec/4_cts.odb` gives the workload's power by class on a stage's database (netlist simulation of the bench's workload run, typical corner), and `make gating-equiv` proves the gated RTL equal to release 1.1's with every clock gate as a wire. `make cases` regenerates the bench cases from the model, the flow runs stage by stage (`make synth floorplan global_place place cts global_route detailed_route eco eco_size eco_electrical final gds views`), and doc/flow.rst describes every stage and check.
 
