@@ -732,6 +732,85 @@ def case_clean():
     return builder
 
 
+# Case: narrow_planes
+
+def skip_free_p_picture(builder, rng, mbw, mbh, plane):
+    """Macroblocks of a P picture whose skip and fourmv flags are all 0, the one in the plane
+    sent at random in the header."""
+    for mby in range(mbh):
+        for mbx in range(mbw):
+            sent = rng.randint(0, 1)
+            p_macroblock(builder, rng, mbx, mby, skip=0, fourmv=0, intra=0, reach=8, fraction=None,
+                         sent_skip=sent if plane == model.PLANE_SKIP else 0,
+                         sent_fourmv=sent if plane == model.PLANE_MVTYPE else 0)
+
+
+def case_narrow_planes():
+    """Norm-6 planes whose residual row has no columns, sent with its row-skip bit at 1."""
+    builder = CaseBuilder("narrow_planes", 1026, lead=1)
+    rng = builder.rng
+    spare = "1" * 200
+
+    # skip plane, one and two macroblocks wide, Norm-6 and differential Norm-6
+    for mbw, mbh, imode in ((1, 5, bitplane.NORM6), (1, 5, bitplane.DIFF6), (2, 7, bitplane.NORM6)):
+        refs = References(16 * mbw, 16 * mbh)
+        builder.picture(16 * mbw, 16 * mbh, P, present=1, **refs.settings())
+        builder.send(packets.bitplane_words(model.PLANE_SKIP, imode, 0, "0" * mbw + "1"))
+        skip_free_p_picture(builder, rng, mbw, mbh, model.PLANE_SKIP)
+        builder.flush()
+
+    # fourmv plane followed by spare payload bits at 1
+    refs = References(16, 80)
+    builder.picture(16, 80, P, present=2, **refs.settings())
+    builder.send(packets.bitplane_words(model.PLANE_MVTYPE, bitplane.NORM6, 0, "01" + spare))
+    skip_free_p_picture(builder, rng, 1, 5, model.PLANE_MVTYPE)
+    builder.flush()
+
+    # overflags plane of an intra picture, smoothing by plane
+    builder.picture(32, 48 + 32, I, overlap=2, present=4)
+    builder.send(packets.bitplane_words(model.PLANE_OVERFLAGS, bitplane.NORM6, 0, "001" + spare))
+    for mby in range(5):
+        for mbx in range(2):
+            builder.macroblock(mbx, mby, blocks=intra_coefficients(rng, False), overflag=1)
+    builder.flush()
+    return builder
+
+
+# Case: picture_stop
+
+def case_picture_stop():
+    """Pictures that stop within their first macroblock row, each followed by a new configuration."""
+    builder = CaseBuilder("picture_stop", 1027, lead=1)
+    rng = builder.rng
+
+    # bidirectional skipped macroblock, then an intra picture of one macroblock
+    refs = References(14, 41)
+    builder.picture(14, 41, B, bilinear=1, icf=1, lumscale_f=40, lumshift_f=5, icb=1, lumscale_b=20,
+                    lumshift_b=60, **refs.settings())
+    builder.macroblock(0, 0, vectors=b_vectors(rng, BOTH, 8), skip=1, bdir=BOTH)
+    builder.flush()
+    builder.picture(16, 16, I, overlap=2, present=4)
+    builder.bitplane(model.PLANE_OVERFLAGS, bitplane.RAW, 0, [1])
+    builder.macroblock(0, 0, blocks=intra_coefficients(rng, False))
+    builder.flush()
+
+    # three bidirectional macroblocks with residuals, then a P picture with more columns and rows
+    refs = References(48, 48)
+    builder.picture(48, 48, B, bilinear=1, rnd=1, icf=1, lumscale_f=36, lumshift_f=2, **refs.settings())
+    for mbx in range(3):
+        b_macroblock(builder, rng, mbx, 0, BOTH)
+    builder.flush()
+    refs = References(64, 32)
+    builder.picture(64, 32, P, overlap=1, **refs.settings())
+    for mby in range(2):
+        for mbx in range(4):
+            intra = model.ALL_BLOCKS if (mbx + mby) % 3 == 0 else 0
+            p_macroblock(builder, rng, mbx, mby, skip=0, fourmv=0, intra=intra, reach=8, fraction=None,
+                         sent_skip=0, sent_fourmv=0)
+    builder.flush()
+    return builder
+
+
 # Cases: protocol errors
 
 def raw_p_header(mbx, mby, cbp, rng):
@@ -922,6 +1001,8 @@ CASES = (
     ("reset_a", case_reset_a, False),
     ("reset_b", case_reset_b, False),
     ("fabreset", case_fabreset, False),
+    ("narrow_planes", case_narrow_planes, False),
+    ("picture_stop", case_picture_stop, False),
     ("proto_hdr", case_proto_hdr, True),
     ("proto_coef", case_proto_coef, True),
     ("proto_count", case_proto_count, True),

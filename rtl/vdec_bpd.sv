@@ -539,8 +539,10 @@ module vdec_bpd
               phase <= PH_N6_D;
             end
           end
+          // The residual row of a Norm-6 plane one or two macroblocks wide has no
+          // columns. Its row-skip bit is read and then taken as 0.
           PH_ROW_FLAG: begin
-            if (ahead[5]) begin
+            if (ahead[5] && (row_len != 7'd0)) begin
               inner <= row_len;
               phase <= PH_ROW_BITS;
             end else begin

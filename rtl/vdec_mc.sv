@@ -36,6 +36,7 @@ module vdec_mc
     logic       average;
     logic       pair;
     logic       bil;
+    logic       rnd;
     logic [1:0] hmode;
     logic [1:0] vmode;
     logic [4:0] hsel;
@@ -55,6 +56,8 @@ module vdec_mc
   logic [8:0]      cur_base;
   logic [3:0][3:0] cur_lfrac;
   logic [1:0][3:0] cur_cfrac;
+  logic            cur_rnd;
+  logic            cur_luma_bilinear;
 
   logic mb_fire;
   logic mb_done;
@@ -106,6 +109,8 @@ module vdec_mc
       cur_base   <= '0;
       cur_lfrac  <= '0;
       cur_cfrac  <= '0;
+      cur_rnd    <= 1'b0;
+      cur_luma_bilinear <= 1'b0;
     end else if (mb_fire) begin
       cur_intra  <= mb.hdr.intra;
       cur_fourmv <= mb.hdr.fourmv;
@@ -116,6 +121,8 @@ module vdec_mc
       cur_base   <= {mb.slot, 6'd0} + 9'({mb.slot, 4'd0}) + 9'({mb.slot, 2'd0});
       cur_lfrac  <= lfrac;
       cur_cfrac  <= cfrac;
+      cur_rnd    <= pic.rnd;
+      cur_luma_bilinear <= pic.luma_bilinear;
     end
   end
 
@@ -178,7 +185,7 @@ module vdec_mc
     .bidir         (cur_bidir),
     .backward      (cur_bwd),
     .failed        (cur_failed),
-    .luma_bilinear (pic.luma_bilinear),
+    .luma_bilinear (cur_luma_bilinear),
     .lfrac         (cur_lfrac),
     .cfrac         (cur_cfrac),
     .cst           (seq_cst),
@@ -203,7 +210,7 @@ module vdec_mc
     .bidir         (cur_bidir),
     .backward      (cur_bwd),
     .failed        (cur_failed),
-    .luma_bilinear (pic.luma_bilinear),
+    .luma_bilinear (cur_luma_bilinear),
     .lfrac         (cur_lfrac),
     .cfrac         (cur_cfrac),
     .cst           (acc_cst),
@@ -419,6 +426,7 @@ module vdec_mc
     acc_ctl.average = acc_two & acc_dir;
     acc_ctl.pair = acc_two;
     acc_ctl.bil = acc_bil;
+    acc_ctl.rnd = cur_rnd;
     acc_ctl.hmode = acc_hmode;
     acc_ctl.vmode = acc_vmode;
     acc_ctl.hsel = acc_bil ? 5'b10000 : 5'(1 << acc_hmode);
@@ -536,7 +544,7 @@ module vdec_mc
       end else begin
         next_v_shift = 3'd1;
       end
-      next_v_round = 6'((7'd1 << (next_v_shift - 3'd1)) - 7'd1 + 7'(pic.rnd) + 7'(inverted(r_ctl.vmode)));
+      next_v_round = 6'((7'd1 << (next_v_shift - 3'd1)) - 7'd1 + 7'(r_ctl.rnd) + 7'(inverted(r_ctl.vmode)));
     end
   end
 
@@ -671,15 +679,15 @@ module vdec_mc
   always_comb begin
     next_h_round = 7'd0;
     if (h_ctl.bil) begin
-      next_h_round = 7'd8 - 7'(pic.rnd);
+      next_h_round = 7'd8 - 7'(h_ctl.rnd);
     end else if (h_ctl.hmode == 2'd0) begin
       next_h_round = 7'd0;
     end else if (h_ctl.vmode != 2'd0) begin
-      next_h_round = 7'd64 - 7'(pic.rnd) + 7'(inverted(h_ctl.hmode));
+      next_h_round = 7'd64 - 7'(h_ctl.rnd) + 7'(inverted(h_ctl.hmode));
     end else if (h_ctl.hmode == 2'd2) begin
-      next_h_round = 7'd8 - 7'(pic.rnd) + 7'(inverted(h_ctl.hmode));
+      next_h_round = 7'd8 - 7'(h_ctl.rnd) + 7'(inverted(h_ctl.hmode));
     end else begin
-      next_h_round = 7'd32 - 7'(pic.rnd) + 7'(inverted(h_ctl.hmode));
+      next_h_round = 7'd32 - 7'(h_ctl.rnd) + 7'(inverted(h_ctl.hmode));
     end
   end
 

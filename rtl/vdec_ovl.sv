@@ -363,22 +363,29 @@ module vdec_ovl
   logic       in_last_row;
   logic [6:0] last_mbx;
   logic [6:0] last_mby;
+  logic [6:0] size_mbx;
+  logic [6:0] size_mby;
 
-  // find the last column and row
+  // Take the picture size with row 0 of each macroblock and hold it for the other rows. The
+  // next picture's configuration can load once the group is sent, while rows 6 and 7 of Cr
+  // are still on their way here.
+  assign size_mbx = in_mb_start ? pic.mb_width - 7'd1 : last_mbx;
+  assign size_mby = in_mb_start ? pic.mb_height - 7'd1 : last_mby;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_mbx <= '0;
       last_mby <= '0;
-    end else begin
-      last_mbx <= pic.mb_width - 7'd1;
-      last_mby <= pic.mb_height - 7'd1;
+    end else if (in_xfer && in_mb_start) begin
+      last_mbx <= size_mbx;
+      last_mby <= size_mby;
     end
   end
 
   assign in_first_col = res_info.mbx == 7'd0;
-  assign in_last_col  = res_info.mbx == last_mbx;
+  assign in_last_col  = res_info.mbx == size_mbx;
   assign in_first_row = res_info.mby == 7'd0;
-  assign in_last_row  = res_info.mby == last_mby;
+  assign in_last_row  = res_info.mby == size_mby;
   assign in_mb_start  = in_blk == 3'd0 && in_row == 3'd0;
 
   // Count blocks and rows here rather than decode res_blk and res_row, so that the ready

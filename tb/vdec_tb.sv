@@ -217,15 +217,14 @@ module vdec_tb;
   endfunction
 
   // test whether a packet can start at index, after a header that leaves the next position at column, row
-  function automatic bit opens_packet(input int index, input int stop, input int column, input int row,
-                                      input int rows);
+  function automatic bit opens_packet(input int index, input int stop, input int column, input int row);
     logic [63:0] word;
     if (index >= stop) begin
       return index == stop;
     end
     word = cmd_words[index];
     case (word[63:60])
-      4'd1: return row == rows && is_config(index);
+      4'd1: return is_config(index);
       4'd3: return int'(word[59:53]) == column && int'(word[52:46]) == row;
       4'd4: return word[59:7] == '0 && word[3:0] == 4'd0 && word[6:0] != 7'd0 && word[6:0] <= 7'd96;
       default: return 0;
@@ -237,7 +236,6 @@ module vdec_tb;
     int          stop;
     int          index;
     int          columns;
-    int          rows;
     int          column;
     int          row;
     int          vectors;
@@ -252,7 +250,6 @@ module vdec_tb;
     config_index.delete();
     packet_total = 0;
     columns = 0;
-    rows = 0;
     ptype = 2'd0;
     index = 0;
 
@@ -266,7 +263,6 @@ module vdec_tb;
           end
           config_index.push_back(index);
           columns = mb_columns(index);
-          rows = mb_rows(index);
           ptype = word[37:36];
           for (int k = 0; k < 4; k++) begin
             keeps_ready[index + k] = $sformatf("word %0d of the configuration packet", k);
@@ -292,7 +288,7 @@ module vdec_tb;
           end else begin
             for (int count = 0; count <= 3; count++) begin
               if (!(ptype == 2'd1 && count == 2) && !(ptype == 2'd2 && count == 3)
-                  && opens_packet(index + 1 + count, stop, column, row, rows)) begin
+                  && opens_packet(index + 1 + count, stop, column, row)) begin
                 vectors = count;
                 break;
               end
@@ -887,6 +883,24 @@ module vdec_tb;
     wait_case(0);
   endtask
 
+  // run cases one after another, with a core reset before each but the first after power-on
+  task automatic run_cases(input string names[$], input bit powered);
+    foreach (names[n]) begin
+      load_case(names[n]);
+      cmd_stop = cmd_words.size();
+      if (n == 0 && !powered) begin
+        power_on();
+      end else begin
+        assert_core_reset();
+        repeat (5) @(posedge clk_core);
+        restart_counts();
+        release_core();
+      end
+      wait_case(0);
+      $display("[%0t] %s: %0d east words checked", $time, names[n], pix_count);
+    end
+  endtask
+
   task automatic run_frames();
     load_case("frames");
     cmd_stop = cmd_words.size();
@@ -1087,9 +1101,20 @@ module vdec_tb;
         run_plain("workload");
         report_figure();
       end
-      "intra", "inter_p", "inter_b", "edges", "wide": begin
+      "intra", "inter_p", "inter_b", "wide": begin
         withdraw_pct = 5;
         run_plain(test_name);
+      end
+      "edges": begin
+        withdraw_pct = 5;
+        run_cases('{"edges", "narrow_planes"}, 0);
+
+        // Offer every word at once and keep the east port ready, so that each configuration
+        // arrives while the last rows of the picture before it are still in the pipeline.
+        withdraw_pct = 0;
+        cmd_gap_pct = 0;
+        ready_mode = READY_ALWAYS;
+        run_cases('{"picture_stop"}, 1);
       end
       "frames": begin
         run_frames();
