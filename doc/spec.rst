@@ -52,7 +52,7 @@ Every stream below is a valid/ready handshake: a transfer happens at a rising ed
      - Content
    * - ``pic``
      - cmd, all
-     - Settings of the current picture (``pic_t``). They change only in the cycle that loads a configuration packet, when the pipeline is empty.
+     - Settings of the current picture (``pic_t``). They change only in the cycle that loads a configuration packet, once every macroblock accepted before it has been sent east. Rows 6 and 7 of the last Cr block of a picture that stops before its last macroblock row can then still be in the transform and overlap stages, so the interpolator and the overlap unit take the settings that they use with each macroblock.
    * - ``bp_*``
      - cmd, bpd
      - The words of a bitplane packet; ``bp_first`` marks its header word. The decoder accepts every payload word, also those after the plane is complete. ``bp_idle`` is high when no packet is in progress. ``bp_err`` rises on an invalid PLANE, IMODE or an exhausted payload and stays high until the reset.

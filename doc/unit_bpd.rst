@@ -61,7 +61,7 @@ The header word gives PLANE, IMODE, INVERT and NBITS. The unit then accepts exac
    * - Norm-2
      - With MBW x MBH odd, the first flag is one raw bit. Each further pair of flags in raster order is one code word: 0 for (0, 0), 100 for (1, 0), 101 for (0, 1), 11 for (1, 1), the first flag of the pair written first. INVERT inverts every flag.
    * - Norm-6
-     - Tiles of 2 by 3 flags when MBH is a multiple of 3 and MBW is not, else tiles of 3 by 2. The tiles cover the plane except the residual columns on the left (MBW mod 2 for 2 by 3 tiles, MBW mod 3 for 3 by 2 tiles) and, for 3 by 2 tiles with MBH odd, the residual top row. Tiles come row by row, each as one code word. The residual columns follow with column-skip coding over the full height, then the residual row with row-skip coding right of the residual columns. INVERT inverts every flag.
+     - Tiles of 2 by 3 flags when MBH is a multiple of 3 and MBW is not, else tiles of 3 by 2. The tiles cover the plane except the residual columns on the left (MBW mod 2 for 2 by 3 tiles, MBW mod 3 for 3 by 2 tiles) and, for 3 by 2 tiles with MBH odd, the residual top row. Tiles come row by row, each as one code word. The residual columns follow with column-skip coding over the full height, then the residual row with row-skip coding right of the residual columns. A residual row with no columns (MBW of 1 or 2) still has its row-skip bit, which is read and taken as 0. INVERT inverts every flag.
    * - Diff-2, Diff-6
      - As Norm-2 and Norm-6 without the inversion, followed by the differential pass
    * - Row-skip

@@ -22,7 +22,7 @@ The ports are those of the ``u_mc`` instance in the top level. ``LANES`` may be 
      - Core clock, synchronized core reset (active low) and scan enable of the clock gates
    * - ``pic``
      - in
-     - Picture settings. ``rnd`` and ``luma_bilinear`` are used and must not change while a macroblock is in the unit.
+     - Picture settings. ``rnd`` and ``luma_bilinear`` are used. Both are taken when the unit takes a macroblock, and ``rnd`` travels down the filter pipeline with each row.
    * - ``mb_valid``, ``mb_ready``, ``mb``
      - in, out, in
      - Macroblock from the fetch. ``mb_ready`` is decoded from registers.

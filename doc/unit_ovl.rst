@@ -25,7 +25,7 @@ The ports are those of the ``u_ovl`` instance in the top level. Rows arrive in b
      - Opens every clock gate of the unit during scan shift
    * - ``pic``
      - in
-     - Picture settings. Only ``mb_width`` and ``mb_height`` are used.
+     - Picture settings. Only ``mb_width`` and ``mb_height`` are used. They are taken with row 0 of each macroblock and held for its other rows.
    * - ``res_valid``, ``res_ready``
      - in, out
      - Residual row handshake

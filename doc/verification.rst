@@ -141,9 +141,9 @@ Unless the table says otherwise, the memory model draws the latency of each burs
      - Random
      - B pictures: forward, backward, bidirectional and direct macroblocks, intra macroblocks, backward intensity compensation
    * - ``edges``
-     - ``edges``
-     - Random
-     - Odd picture sizes, one-macroblock rows and columns, vectors far outside the picture, lines split at 4 KB boundaries
+     - ``edges``, ``narrow_planes``, ``picture_stop``, with a core reset before each of the last two
+     - Random; for ``picture_stop`` no gaps and east always ready
+     - Odd picture sizes, one-macroblock rows and columns, vectors far outside the picture, lines split at 4 KB boundaries. Norm-6 and differential Norm-6 planes one and two macroblocks wide whose residual row has no columns, sent with its row-skip bit at 1 and with 200 spare payload bits at 1. Pictures that stop in their first macroblock row after bidirectional macroblocks, each followed at once by the next configuration
    * - ``wide``
      - ``wide``
      - Random
@@ -299,7 +299,7 @@ The bench resolves the following points of the interface document as stated here
 * The offending word of a protocol error must meet ``cmd_ready`` low at the first edge at which it is offered, and ``cmd_fault`` must rise at that edge. Because ``cmd_ready`` is a register, the intake can only meet this if it looks at a word while holding ``cmd_ready`` low whenever the next word could be refused, for example at a packet boundary.
 * ``m_axi_rready`` is checked for edge 4 only after a fabric reset alone. At power-on the core is still in reset when the fabric reset ends, and the interface does not say when the read-data FIFO accepts data in that case.
 * A word may be withdrawn before it is accepted, and the interface document requires the same word to be offered again. The bench never offers a different word in its place.
-* The ``cmd_ready`` rules need the packet boundaries, so the bench splits the command words of a case into packets when it loads the case, up to the offending word of a protocol case. The number of vector words of a header depends on plane flags that only the block decodes. The bench therefore takes the smallest count that the picture type allows (0 in I and BI pictures, 0, 1 or 3 in P pictures, 0 to 2 in B pictures) after which a packet can start: a header at the next raster position, a coefficient packet with zero reserved bits and a count of 16 to 96, or a configuration after the last macroblock of the picture. A case that cannot be split this way fails when it is loaded. On every case file the bench finds as many packets as the reference model.
+* The ``cmd_ready`` rules need the packet boundaries, so the bench splits the command words of a case into packets when it loads the case, up to the offending word of a protocol case. The number of vector words of a header depends on plane flags that only the block decodes. The bench therefore takes the smallest count that the picture type allows (0 in I and BI pictures, 0, 1 or 3 in P pictures, 0 to 2 in B pictures) after which a packet can start: a header at the next raster position, a coefficient packet with zero reserved bits and a count of 16 to 96, or a configuration, since a picture may stop before its last macroblock. A case that cannot be split this way fails when it is loaded. On every case file the bench finds as many packets as the reference model.
 * A B header with no direction is refused only after its plane flags have been read, and ``cmd_fault`` is first sampled high at edge t+15, 14 cycles later than for the other word checks, as the interface document states.
 * The interface document does not say what the east port sends for a header that is still outstanding when a protocol error occurs. With block 0 of such a header uncoded, the block sent the first 6 words of its group, which need no coefficients, and the model sends none. The faulty cases therefore leave block 0 of every outstanding header coded, so that no word of such a group is ready before the fault.
 * The bench takes a packet of type 1 for a configuration only if its fixed fields hold (a width of 1 to 1920, a height of 1 to 1088, zero reserved bits in words 0 and 4), and the last header of a picture is the header word of the last macroblock of its grid. Found among the packets, the configurations of ``edges`` are 14. A search of every word for the fixed fields also took three vector words of ``edges`` for configurations (word 6091 among them). The positions are used by the ``cmd_ready`` rules and by ``frames`` and ``fab_reset``, where the bench stops if it does not find exactly two configurations.
