@@ -461,4 +461,4 @@ INVERT is used only in this prediction in the differential modes. In the other m
 Errors
 ~~~~~~
 
-The decoder takes every payload word of a packet, also those after the plane is complete, and ignores the bits left over. If the decoder needs more than ``NBITS`` bits, or meets an invalid Norm-6 code, the packet is a protocol error. The packet itself is accepted whole, so that the word refused is the first word after it.
+The decoder takes every payload word of a packet, also those after the plane is complete, and ignores the bits left over. If the decoder needs more than ``NBITS`` bits, or meets an invalid Norm-6 code, the packet is a protocol error. No word is accepted after the edge at which ``cmd_fault`` rises, so a code fault found before the last payload word has been accepted refuses the rest of the packet.

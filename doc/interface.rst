@@ -376,7 +376,7 @@ Coefficient packets pair with headers in order, skipping headers with no coded b
 - an unknown packet type, plane or IMODE, a bitplane packet after a header of the same picture, a B macroblock with no direction, or an MBX or MBY out of order,
 - a bitplane payload that is exhausted before the plane is complete, or a Norm-6 code word that the code table does not hold.
 
-On a protocol error ``cmd_fault`` rises in the cycle after the offending word is presented, ``cmd_ready`` stays low until the core reset, and the word is not accepted. A B macroblock with no direction is found only after its plane flags have been read, so for it ``cmd_fault`` rises 14 cycles later. A bitplane packet is accepted whole, and the word after it waits until the plane is decoded. If the packet is faulty, ``cmd_fault`` rises when the decoder finds the fault, and the word after the packet is refused. Packets accepted before the fault complete normally, except that a macroblock whose header still waits for its coefficients can send part of its group east. Only the core reset clears ``cmd_fault``.
+On a protocol error ``cmd_fault`` rises in the cycle after the offending word is presented, ``cmd_ready`` stays low until the core reset, and the word is not accepted. A B macroblock with no direction is found only after its plane flags have been read, so for it ``cmd_fault`` rises 14 cycles later. A word behind a bitplane packet is checked once the plane is decoded, and ``cmd_fault`` rises in the cycle after that. A fault in the bitplane packet itself raises ``cmd_fault`` when the decoder finds it. No word is accepted after the edge at which ``cmd_fault`` rises, so a code fault found before the last payload word has been accepted refuses the rest of the packet. Packets accepted before the fault complete normally, except that a macroblock whose header still waits for its coefficients can send part of its group east. Only the core reset clears ``cmd_fault``.
 
 Errors of the picture
 ---------------------

@@ -29,9 +29,9 @@ Organization
 
 The model reads the stream in order, packet by packet. A configuration packet starts a new picture. A bitplane packet is decoded at once into the picture's plane. A header is resolved with the plane flags of its position and joins the queue of outstanding headers, and a coefficient packet completes the oldest header that waits for coefficients. Macroblocks leave the queue in order when they are complete, and only those are sent east. When the stream ends, each picture is reconstructed whole: every block is predicted and transformed, the overlap filter runs over the whole picture in the two passes of the arithmetic chapter, and the result is cut into groups in macroblock order. A macroblock that was never sent holds 0 and is never smoothed. No group depends on it, because the group of a macroblock holds only samples that are final once that macroblock and the ones before it have arrived.
 
-On a protocol error the model stops at the offending word, and its index is the one reported. Every macroblock completed before it is still sent, and a macroblock still waiting for coefficients is not, together with every macroblock behind it. For an exhausted bitplane payload or an invalid Norm-6 code the whole packet is accepted, so that the index is that of the first word after the packet.
+On a protocol error the model stops at the offending word, and its index is the one reported. Every macroblock completed before it is still sent, and a macroblock still waiting for coefficients is not, together with every macroblock behind it. An exhausted bitplane payload is found in the last payload word, so that the index is that of the first word after the packet. For a Norm-6 code outside the table the index is that of the first word not yet accepted when the decoder meets the code, with a DSP that offers every word as soon as ``cmd_ready`` allows; a DSP that offers words later can have an earlier word refused. The model steps the decoder, its emitter and its bit buffer cycle by cycle to find it: the intake holds the two words after the one that the decoder has loaded, so a code met early in a long packet refuses the rest of the packet.
 
-A few streams have an outcome that the interface leaves open, and the model rejects them with an exception instead of guessing: a bitplane packet before the first configuration, a header that needs a plane whose bit is set in PRESENT but whose packet was not sent, and a picture size outside 1 to 1920 by 1 to 1088. A configuration packet that arrives while headers wait for coefficients never passes the barrier, so that the model stops there and reports the word as stalled. No case contains any of these streams.
+A few streams have an outcome that the interface leaves open, and the model rejects them with an exception instead of guessing: a header that needs a plane whose bit is set in PRESENT but whose packet was not sent, and a picture size outside 1 to 1920 by 1 to 1088. A configuration packet that arrives while headers wait for coefficients never passes the barrier, so that the model stops there and reports the word as stalled. No case contains any of these streams.
 
 Reference memory
 ----------------

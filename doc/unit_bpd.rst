@@ -128,7 +128,7 @@ While no packet is in progress, a request on ``flag_req`` starts a multiplicatio
 Errors and resets
 -----------------
 
-``bp_err`` rises one edge after the decoder meets PLANE 3, IMODE 7, a step that needs more bits than NBITS leaves, or a Norm-6 code word outside the table. The decoder then stops writing, accepts the remaining payload words, and returns to idle. ``bp_err`` stays high until the core reset. After the reset the unit accepts a header word from the first cycle in which it is out of reset. The contents of a plane whose packet failed, or was cut by a reset, are undefined.
+``bp_err`` rises one edge after the decoder meets PLANE 3, IMODE 7, a step that needs more bits than NBITS leaves, or a Norm-6 code word outside the table. The decoder then stops writing and accepts the payload words that still reach it, returning to idle after the last. ``bp_err`` stays high until the core reset. After the reset the unit accepts a header word from the first cycle in which it is out of reset. The contents of a plane whose packet failed, or was cut by a reset, are undefined.
 
 Size and timing
 ---------------

@@ -126,7 +126,7 @@ Let t be the first edge at which the offending word is offered while the port is
    * - B macroblock with no direction
      - after the flag lookup, at edge t + 14. The header is not accepted.
    * - Exhausted bitplane payload or a Norm-6 code outside the table
-     - one edge after ``bp_err`` rises. The word after the packet is refused.
+     - one edge after ``bp_err`` rises. No word is accepted after that edge, so the remaining payload words, or else the word after the packet, are refused.
 
 After a protocol error ``cmd_ready`` stays low until the core reset. The stage, the header FIFO and the output register keep draining, so every packet accepted in full before the error completes.
 
@@ -144,7 +144,6 @@ Readings of the interface
 * A header whose MBY equals MBH, after the last macroblock of the picture, is treated as out of order.
 * OVERLAP 3 is stored in ``pic.ovl_mode`` as 0, and bits 3:0 of the plane base addresses are stored as 0, so that the other units need not repeat these rules.
 * When ``err_set`` comes in the cycle that accepts a configuration, ``cmd_err`` ends up set, because the error can only belong to the new picture.
-* When the decoder finds an invalid Norm-6 code before the last payload word has been accepted, ``cmd_fault`` rises at once and the remaining payload words are refused, in line with the rule that ``cmd_ready`` stays low after a protocol error.
 
 Size and timing
 ---------------

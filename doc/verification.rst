@@ -236,7 +236,7 @@ Error and reset runs
         - The header after a Norm-6 plane that holds the code ``0001100001111``
         - t+200
 
-   For ``proto_first``, t is edge 3 after the core reset, because a good first word is accepted at edge 4. For the two bitplane cases, t is the edge at which the word after the packet is first offered, as the interface document defines the fault there. Each of them first sends an intra picture in full, so that the run also shows that packets accepted before the fault complete.
+   For ``proto_first``, t is edge 3 after the core reset, because a good first word is accepted at edge 4. For the two bitplane cases, t is the edge at which the word after the packet is first offered: the payload is one word, so the packet is accepted whole. Each of them first sends an intra picture in full, so that the run also shows that packets accepted before the fault complete.
 
 Design review coverage
 ----------------------

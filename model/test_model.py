@@ -350,6 +350,27 @@ class ProtocolTest(unittest.TestCase):
         words = p_config(3, 2) + packets.bitplane_words(1, bitplane.NORM6, 0, "0001100001111") + p_header(0, 0)
         self.assertEqual(model.run_stream(words).fault_index, 7)
 
+    def test_bitplane_before_configuration(self):
+        self.assertEqual(model.run_stream(packets.bitplane_words(0, 0, 0, "1" * 8)).fault_index, 0)
+
+    def test_code_fault_refuses_rest_of_packet(self):
+        # Payload words 1 to 8 are words 6 to 13. The code fails at bit 9, while the decoder holds word 1
+        # and the intake words 2 and 3, so word 4 is refused. Word 2 loads once 64 - 22 = 42 bits are read.
+        words = p_config(120, 68) + packets.bitplane_words(2, bitplane.NORM6, 0, "0001100001111", 64 * 8)
+        self.assertEqual(model.run_stream(words).fault_index, 9)
+        # 96 one-bit tiles, so the code at bit 96 fails at bit 100, after word 2 has loaded
+        words = p_config(120, 68) + packets.bitplane_words(2, bitplane.NORM6, 0, "1" * 96 + "00001111", 64 * 8)
+        self.assertEqual(model.run_stream(words).fault_index, 10)
+
+    def test_code_fault_at_the_word_load(self):
+        # Both codes fail at bit 42. The step that fails on 000110001 hands no tile to the emitter and
+        # comes before word 2 loads; the step that fails on 00001111 waits for the emitter, and word 2
+        # loads first.
+        words = p_config(120, 68) + packets.bitplane_words(2, bitplane.NORM6, 0, "1" * 38 + "000110001", 64 * 8)
+        self.assertEqual(model.run_stream(words).fault_index, 9)
+        words = p_config(120, 68) + packets.bitplane_words(2, bitplane.NORM6, 0, "1" * 38 + "00001111", 64 * 8)
+        self.assertEqual(model.run_stream(words).fault_index, 10)
+
     def test_b_macroblock_without_direction(self):
         words = packets.config_words(16, 16, model.PTYPE_B) + [packets.header_word(0, 0)]
         self.assertEqual(model.run_stream(words).fault_index, 5)

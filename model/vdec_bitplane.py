@@ -51,7 +51,12 @@ class PayloadExhausted(Exception):
 
 
 class InvalidCode(Exception):
-    pass
+    """A code word outside the table, with its first bit's position in the payload and the bits read."""
+
+    def __init__(self, start, code):
+        super().__init__("code %s at bit %d" % (code, start))
+        self.start = start
+        self.code = code
 
 
 class BitReader:
@@ -73,12 +78,13 @@ class BitReader:
 
 
 def read_code(reader, table, longest):
+    start = reader.position
     code = ""
     while len(code) < longest:
         code += str(reader.bit())
         if code in table:
             return table[code]
-    raise InvalidCode(code)
+    raise InvalidCode(start, code)
 
 
 def norm6_uses_tall_tiles(mbw, mbh):

@@ -263,6 +263,72 @@ class Macroblock:
         return "%s %s coded %d %s" % (PTYPE_NAMES[picture.ptype], kind, self.coded_count(), "/".join(types))
 
 
+# Payload words taken before a Norm-6 code fault
+
+def norm6_steps(code):
+    """Steps of the block's decoder for a Norm-6 code word: bits taken, and whether the step hands a tile
+    to the emitter. For a code outside the table the last step is the one that fails."""
+    if code[0] == "1":
+        return [(1, True)]
+    if code[:4] not in ("0000", "0001"):
+        return [(4, True)]
+    if code[:4] == "0000":
+        return [(4, False), (4, True)]
+    if code[4:6] == "11":
+        return [(4, False), (2, True)]
+    if code[4] == "0":
+        return [(4, False), (6, True)]
+    if code[6:9] != "000":
+        return [(4, False), (5, code[6:9] >= "010")]
+    return [(4, False), (5, False), (4, True)]
+
+
+def norm6_fault_words(payload, nbits, start, code):
+    """Payload words accepted when the decoder meets the code outside the table at bit start.
+
+    The DSP offers every word as soon as cmd_ready allows. The decoder takes at most one step a cycle,
+    while its window holds 6 bits, and a tile step waits while the emitter still has a tile queued and
+    more than one flag of another to write. The window takes 16 bits of the current payload word in
+    every cycle in which it holds 6 or fewer, and the next word loads in the cycle after the last 16.
+    The intake holds two words beyond the one loaded, and cmd_ready falls at the edge after the fault.
+    """
+    reader = bitplane.BitReader(payload, nbits)
+    steps = []
+    while reader.position < start:
+        value = bitplane.read_code(reader, bitplane.NORM6_DECODE, bitplane.NORM6_LONGEST)
+        steps += norm6_steps(bitplane.NORM6_CODE[value])
+    steps += norm6_steps(code)
+
+    # decoding starts with word 1 loaded and its first 16 bits in the window
+    window, chunks, loaded = 16, 3, 1
+    queued, emitting = False, 0
+    step = 0
+    while True:
+        size, emits = steps[step]
+        refill = chunks != 0 and window <= 6
+        ready = window >= 6 or (loaded == len(payload) and chunks == 0)
+        fire = ready and (not emits or not queued or emitting <= 1)
+        taken = size if fire else 0
+        if refill:
+            window += 16 - taken
+            chunks -= 1
+        else:
+            window -= taken
+        if chunks == 0 and not refill and loaded < len(payload):
+            chunks = 4
+            loaded += 1
+        following = max(emitting - 1, 0)
+        if queued and emitting <= 1:
+            following = 6
+            queued = False
+        emitting = following
+        if fire:
+            queued = queued or emits
+            step += 1
+            if step == len(steps):
+                return min(len(payload), loaded + 2)
+
+
 # Stream parsing
 
 class StreamModel:
@@ -331,13 +397,15 @@ class StreamModel:
         end = index + 1 + (nbits + 63) // 64
         if end > len(words):
             return None
+        payload = words[index + 1:end]
         try:
-            flags = bitplane.decode_bitplane(imode, invert, picture.mbw, picture.mbh, words[index + 1:end], nbits)
+            flags = bitplane.decode_bitplane(imode, invert, picture.mbw, picture.mbh, payload, nbits)
         except bitplane.PayloadExhausted:
-            # the packet is taken whole; the next word is refused
+            # found in the last payload word, so the packet is taken whole and the next word is refused
             raise ProtocolError(end, "bitplane payload exhausted")
-        except bitplane.InvalidCode:
-            raise ProtocolError(end, "invalid Norm-6 codeword")
+        except bitplane.InvalidCode as error:
+            taken = norm6_fault_words(payload, nbits, error.start, error.code)
+            raise ProtocolError(index + 1 + taken, "invalid Norm-6 codeword")
         picture.planes[plane] = flags
         return end
 
