@@ -57,7 +57,7 @@ The sign-off means are the ``clock_arrival`` figures in ``build/signoff/vdec/rep
 Resets
 ------
 
-Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer of its own clock, so you may release it at any phase of that clock and in either order at power-on. Each domain also sees the other domain's reset through a synchronizer and clears its half of both FIFOs. In the table, edge n is the n-th rising edge of the named clock after the reset port rises.
+Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer of its own clock, so you may release it at any phase of that clock and in either order at power-on. Each domain also sees the other domain's reset through a synchronizer and clears its half of both FIFOs. In the table, edge n is the n-th rising edge of the named clock after the reset port rises, or after it falls where the entry says so.
 
 .. list-table::
    :header-rows: 1
@@ -68,20 +68,20 @@ Both resets are active low. Each is asserted asynchronously and released through
      - In the other domain
    * - ``core_rst_n`` low
      - ``cmd_ready``, ``pix_valid``, ``cmd_err`` and ``cmd_fault`` go low, and the settings, headers, windows and row buffers are lost.
-     - An AR request already presented stays until ``m_axi_arready``. ``m_axi_rready`` stays high, and the beats of every outstanding burst are taken and discarded. No new request is issued.
+     - An AR request already presented stays until ``m_axi_arready``, and the beats of every outstanding burst are taken and discarded. ``m_axi_rready`` can stay low for up to five ``clk_fab`` edges after ``core_rst_n`` falls, while the beats that the block holds are discarded, and is then high for the rest of the core reset. No new request is issued.
    * - ``core_rst_n`` high
      - The first command word is accepted at edge 4 of ``clk_core``. The block waits for a configuration packet.
      - Requests are issued again as the core queues them.
    * - ``fab_rst_n`` low
      - ``m_axi_arvalid`` and ``m_axi_rready`` go low at once, and every outstanding burst is forgotten.
-     - ``cmd_err`` rises at the fifth ``clk_core`` edge, also when no fetch is in flight. Macroblocks whose fetch had not completed are sent east with a prediction of 128. The command port goes on accepting words.
+     - ``cmd_err`` is set at edge 4 of ``clk_core`` after ``fab_rst_n`` falls, or edge 5 when the fall is close to edge 1, also when no fetch is in flight. A fabric reset that falls before edge 3 of ``clk_core`` after ``core_rst_n`` rises may leave ``cmd_err`` low. Macroblocks whose fetch had not completed are sent east with a prediction of 128. The command port goes on accepting words until the macroblocks that wait for a fetch fill the pipeline. They are fetched when the fabric reset ends.
    * - ``fab_rst_n`` high
      - ``m_axi_rready`` rises at edge 3 of ``clk_fab``, so the first read beat can be taken at edge 4. Requests resume as the core queues them.
      - ``cmd_err`` stays set until the next configuration packet loads.
 
-Edge 4 of ``clk_core`` after every core reset and edge 4 of ``clk_fab`` after a fabric reset alone are stated in the interface document (section Resets) and checked by the testbench (Verification, section Checks). The following figures are not stated there and come from an RTL simulation of the frozen RTL (89a5844): ``m_axi_rready`` high in every fabric cycle of a core reset, ``cmd_err`` first high at the fifth core edge after ``fab_rst_n`` falls, and a five-word configuration packet accepted while the fabric was in reset. At power-on the same simulation released the fabric 10 core cycles before the core, the core 10 core cycles before the fabric, and both in the same cycle. In each order the first command word was accepted at edge 4 of ``clk_core`` and ``m_axi_rready`` was high at edge 4 of ``clk_fab``. A fabric reset that ended after the core reset did not set ``cmd_err``. The RTL changed after that freeze for the clock gating and the reset of the reference fetcher's request word (the clock gating document); this simulation was not repeated on release 1.2's RTL. Release 1.2's bench checks the edges stated in the interface document in all twelve runs, and the four-state reset simulation (``scripts/reset_x_sim.sh``) passes on run 36's synthesized and final netlists.
+Edge 4 of ``clk_core`` after every core reset and edge 4 of ``clk_fab`` after a fabric reset alone are stated in the interface document (section Resets) and checked by the testbench (Verification, section Checks). An RTL simulation of the frozen RTL (89a5844) also accepted a five-word configuration packet while the fabric was in reset. At power-on the same simulation released the fabric 10 core cycles before the core, the core 10 core cycles before the fabric, and both in the same cycle. In each order the first command word was accepted at edge 4 of ``clk_core`` and ``m_axi_rready`` was high at edge 4 of ``clk_fab``. The RTL changed after that freeze for the clock gating and the reset of the reference fetcher's request word (the clock gating document); this simulation was not repeated on release 1.2's RTL. Release 1.2's bench checks the edges stated in the interface document in all twelve runs, and the four-state reset simulation (``scripts/reset_x_sim.sh``) passes on run 36's synthesized and final netlists.
 
-Because the block forgets its outstanding bursts on a fabric reset, reset your side of the AXI port with ``fab_rst_n`` as well, so that no beat of a burst issued before the reset arrives after it. The testbench holds the core reset low for 5 core cycles and the fabric reset for 6 fabric cycles. Shorter pulses were not simulated. Keep ``test_mode`` low in functional mode, because it bypasses both synchronizers.
+Because the block forgets its outstanding bursts on a fabric reset, reset your side of the AXI port with ``fab_rst_n`` as well, so that no beat of a burst issued before the reset arrives after it. Hold ``core_rst_n`` low for at least 5 ``clk_core`` cycles and ``fab_rst_n`` for at least 6 ``clk_fab`` cycles. Keep ``test_mode`` low in functional mode, because it bypasses both synchronizers.
 
 Ports
 -----

@@ -271,7 +271,7 @@ Bitplane
      - NBITS
      - Number of payload bits, 0 to 16383
 
-The payload words follow, first bit in bit 63 of the first word. They hold the coded bitplane after the INVERT and IMODE elements, as the VC-1 standard (SMPTE 421M, section 8.7, Bitplane Coding) defines it for a plane of MBW by MBH flags. Raw mode carries one bit a macroblock in raster order with no further syntax, and the DSP applies no INVERT to it; INVERT then inverts every flag. If the decoder needs more than NBITS bits, the packet is a protocol error. Bits left over are ignored. Bitplane packets of a picture must come after its configuration and before its first macroblock header; a bitplane packet after a header of the same picture is a protocol error.
+The payload words follow, first bit in bit 63 of the first word. They hold the coded bitplane after the INVERT and IMODE elements, as the VC-1 standard (SMPTE 421M, section 8.7, Bitplane Coding) defines it for a plane of MBW by MBH flags. Raw mode carries one bit a macroblock in raster order with no further syntax, and the DSP applies no INVERT to it; INVERT then inverts every flag. If the decoder needs more than NBITS bits, the packet is a protocol error. Bits left over are ignored. Bitplane packets of a picture must come after its configuration and before its first macroblock header; a bitplane packet after a header of the same picture is a protocol error. A later packet of the same plane replaces the earlier one, and a plane whose PRESENT bit is clear is decoded but not used.
 
 Macroblock header
 ~~~~~~~~~~~~~~~~~
@@ -344,7 +344,7 @@ Motion vector words follow the header word. A vector is 32 bits, x in bits 31:16
      - Words
      - Vectors
    * - no inter block
-     - 0
+     - 0, also when fourmv is set
      -
    * - fourmv
      - 3
@@ -381,12 +381,12 @@ On a protocol error ``cmd_fault`` rises in the cycle after the offending word is
 Errors of the picture
 ---------------------
 
-``cmd_err`` is set by a read response other than OKAY, whose data is used as returned, and by fetches lost to a fabric reset. It stays set until a configuration packet loads, or the core reset. Decoding goes on in both cases.
+``cmd_err`` is set by a read response other than OKAY, whose data is used as returned, and by a fabric reset (section Resets). It stays set until a configuration packet loads, or the core reset. Decoding goes on in both cases.
 
 Sample stream
 -------------
 
-Every accepted macroblock (x, y) produces one group of words on the east port, in macroblock order. A group carries the samples that became final with that macroblock. The luma part of the window spans columns ``16x - 2`` to ``16x + 13`` and rows ``16y - 2`` to ``16y + 13``. In the first macroblock column and row the window starts at 0, and in the last it ends at the last sample of the macroblock grid (``16 MBW - 1``, ``16 MBH - 1``). The chroma parts span ``8x - 2`` to ``8x + 5`` in both directions, narrowed and widened alike. The samples of a group are sent in the order below, packed eight to a word with no gap, sample i in byte ``i mod 8`` of word ``i / 8``. Bytes after the last sample of a group are 0. ``pix_last`` marks the last word.
+Every accepted macroblock (x, y) produces one group of words on the east port, in macroblock order. A group carries the samples that became final with that macroblock. The luma part of the window spans columns ``16x - 2`` to ``16x + 13`` and rows ``16y - 2`` to ``16y + 13``. In the first macroblock column and row the window starts at 0, and in the last it ends at the last sample of the macroblock grid (``16 MBW - 1``, ``16 MBH - 1``). The chroma parts span ``8x - 2`` to ``8x + 5`` in both directions, narrowed and widened alike. The samples of a group are sent in the order below, packed eight to a word with no gap, sample i in byte ``i mod 8`` of word ``i / 8``. Bytes after the last sample of a group are 0. ``pix_last`` marks the last word. ``pix_valid``, ``pix_data`` and ``pix_last`` hold while ``pix_valid`` is high and ``pix_ready`` is low.
 
 The order follows the transform rows that complete the samples. In macroblock-local coordinates, let ``A`` be columns ``cL`` to 5 and ``B`` columns 6 to ``cR``, where ``cL`` is 0 in the first column and -2 otherwise, and ``cR`` is 15 in the last column and 13 otherwise. Let ``rT`` be 0 in the first row and -2 otherwise. Within a step, rows go top to bottom and each row left to right.
 
@@ -441,7 +441,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``core_rst_n`` high
      - The intake checks words from edge 3 of ``clk_core``, so a configuration word offered then is accepted at edge 4. The block waits for a configuration packet.
    * - ``fab_rst_n`` low
-     - ``m_axi_arvalid`` and ``m_axi_rready`` go low at once. Both FIFOs clear. Every window whose fetch has not completed is marked failed, ``cmd_err`` is set, and the core goes on: the macroblocks of failed windows are sent east with a prediction of 128.
+     - ``m_axi_arvalid`` and ``m_axi_rready`` go low at once. Both FIFOs clear. Every window whose fetch has not completed is marked failed, ``cmd_err`` is set (the integration notes, section Resets, give the edge and the one exception), and the core goes on: the macroblocks of failed windows are sent east with a prediction of 128.
    * - ``fab_rst_n`` high
      - ``m_axi_rready`` is high from edge 3 of ``clk_fab``; requests are issued again as the core queues them.
 

@@ -173,7 +173,7 @@ The plan asks for a queue of burst descriptors of about 16 entries. At one beat 
 
 The interface asks for a register stage with a skid entry on the R channel. Because the input register here has no enable and ``m_axi_rready`` is registered, the unit uses two holding entries behind it. ``m_axi_rready`` still falls only while beats wait for room in the read-data FIFO, and it rises at edge 3 after the fabric reset.
 
-``err_set`` pulses on every fabric reset that the core sees, also when no fetch was in progress, because the interface table sets ``cmd_err`` on a fabric reset without condition.
+``err_set`` pulses on every fabric reset that the core sees, also when no fetch was in progress, because the interface table sets ``cmd_err`` on a fabric reset whether or not a fetch is lost.
 
 During a fabric reset, a macroblock without inter blocks is completed and passed on, and a filled slot completes normally, because neither needs the fabric.
 
