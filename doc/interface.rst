@@ -366,7 +366,11 @@ Bits 6:0 of the header word give the number of coefficient words, which must equ
 Pairing and outstanding headers
 -------------------------------
 
-Coefficient packets pair with headers in order, skipping headers with no coded block. A header is outstanding from its acceptance until its coefficient packet has been accepted. A header with no coded block has no coefficient packet, and stops being outstanding when every earlier header has stopped being outstanding. Protocol errors:
+Coefficient packets pair with headers in order, skipping headers with no coded block. A header is outstanding from its acceptance until its coefficient packet has been accepted. A header with no coded block has no coefficient packet, and stops being outstanding when every earlier header has stopped being outstanding.
+
+To sustain the throughput, send the header of each macroblock, with its vector words, before the coefficient packet of the macroblock ahead of it (the throughput chapter, section Look-ahead).
+
+Protocol errors:
 
 - a header word while six headers are outstanding,
 - a coefficient packet while no header with coded blocks is outstanding,

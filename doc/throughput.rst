@@ -1,7 +1,7 @@
 Throughput
 ==========
 
-The block must sustain one macroblock every 448 core cycles on a worst-case 1080p30 stream (244,800 macroblocks a second leave 485 cycles at 118.8 MHz). The units work on different macroblocks at the same time, so that the sustained rate is set by the busiest unit and by the stalls between units, not by the sum of their times. This chapter gives each unit's work for one macroblock as the reference model counts it, and shows which kind of macroblock loads each unit most.
+The block must sustain one macroblock every 448 core cycles on a worst-case 1080p30 stream (244,800 macroblocks a second leave 485 cycles at 118.8 MHz) whose headers run ahead of their coefficients as section Look-ahead asks. The units work on different macroblocks at the same time, so that the sustained rate is set by the busiest unit and by the stalls between units, not by the sum of their times. This chapter gives each unit's work for one macroblock as the reference model counts it, and shows which kind of macroblock loads each unit most.
 
 Counting rules
 --------------
@@ -163,3 +163,30 @@ The largest counts that the model reports over all cases for each kind of macrob
      - 66
 
 Two units can be loaded more than by the worst-case macroblock. A fourmv P macroblock with six coded blocks has one command word more (101 against 100). The east stream sends up to 66 words for the last macroblock of a picture and up to 56 in the last macroblock row or column, against 48 for an interior macroblock. Both stay far below the 248 cycles of the interpolator, so that no kind of macroblock sets a longer unit time than the worst case. The fetch can also issue more bursts than the worst case (111 in the ``edges`` case, where many rows cross a 4 KB boundary), but never more beats.
+
+Look-ahead
+----------
+
+To sustain the throughput, send the header of each macroblock, with its vector words, before the coefficient packet of the macroblock ahead of it. The fetch of a macroblock starts when its header is accepted, and the coefficients of the macroblock ahead wait at the intake until the transform takes them, after that macroblock's own fetch. A header sent directly before its own coefficients therefore starts its fetch only after the fetch ahead of it has returned, and the read latency adds to every macroblock. In RTL simulation of 100 worst-case macroblocks, with the east port always ready and a fixed read latency, a macroblock took the cycles below at LANES 6, and within 1% of them at LANES 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Read latency (fabric cycles)
+     - 32
+     - 64
+     - 96
+     - 128
+   * - Each header directly before its coefficients
+     - 460
+     - 489
+     - 517
+     - 558
+   * - Header of macroblock n+1 before the coefficients of n
+     - 253
+     -
+     -
+     - 285
+
+The bench's ``workload`` run, whose case sends headers up to five macroblocks ahead, reads at 96 fabric cycles and measures 253 cycles a macroblock.
