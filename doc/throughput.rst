@@ -167,26 +167,23 @@ Two units can be loaded more than by the worst-case macroblock. A fourmv P macro
 Look-ahead
 ----------
 
-To sustain the throughput, send the header of each macroblock, with its vector words, before the coefficient packet of the macroblock ahead of it. The fetch of a macroblock starts when its header is accepted, and the coefficients of the macroblock ahead wait at the intake until the transform takes them, after that macroblock's own fetch. A header sent directly before its own coefficients therefore starts its fetch only after the fetch ahead of it has returned, and the read latency adds to every macroblock. In RTL simulation of 100 worst-case macroblocks, with the east port always ready and a fixed read latency, a macroblock took the cycles below at LANES 6, and within 1% of them at LANES 8.
+To sustain the throughput, send the header of each macroblock, with its vector words, before the coefficient packet of the macroblock ahead of it. The fetch of a macroblock starts when its header is accepted, and the coefficients of the macroblock ahead wait at the intake until the transform takes them, after that macroblock's own fetch. A header sent directly before its own coefficients therefore starts its fetch only after the fetch ahead of it has returned, and the read latency adds to every macroblock, so that such a stream does not reach 448 cycles.
+
+The bench's ``workload`` run measures the cycles of a macroblock as below, on the ``workload`` case written with each look-ahead (``python3 model/gen_cases.py workload --lead N --out DIR``, then the bench binary of section Running the bench of the verification plan with ``+test=workload +cases=DIR``), at its fixed read latency of 96 fabric cycles and with the east port always ready.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 12 12 12
+   :widths: 60 20 20
 
-   * - Read latency (fabric cycles)
-     - 32
-     - 64
-     - 96
-     - 128
-   * - Each header directly before its coefficients
-     - 460
-     - 489
-     - 517
-     - 558
-   * - Header of macroblock n+1 before the coefficients of n
+   * - Coded headers sent ahead of their coefficients
+     - Cycles a macroblock
+     - Case
+   * - 0, each header directly before its coefficients
+     - 518
+     - ``--lead 0``
+   * - 1
+     - 270
+     - ``--lead 1``
+   * - Up to 5
      - 253
-     -
-     -
-     - 285
-
-The bench's ``workload`` run, whose case sends headers up to five macroblocks ahead, reads at 96 fabric cycles and measures 253 cycles a macroblock.
+     - ``workload`` as committed

@@ -79,11 +79,14 @@ def random_vector(rng, reach, fraction=None):
 class CaseBuilder:
     """Collects the command words of one case and keeps the header look-ahead legal."""
 
+    # look-ahead given on the command line for every case, in place of each case's own
+    lead_override = None
+
     def __init__(self, name, seed, lead=0):
         self.name = name
         self.rng = random.Random(seed)
         self.words = []
-        self.lead = lead
+        self.lead = lead if CaseBuilder.lead_override is None else CaseBuilder.lead_override
         self.pending = []
         self.outstanding = []
         self.failed = set()
@@ -1024,7 +1027,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the vdec test cases into tests/cases.")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     parser.add_argument("--counts", action="store_true", help="print the unit cycle counts of every macroblock")
+    parser.add_argument("--lead", type=int, help="coded headers sent ahead of their coefficients, for every case")
+    parser.add_argument("--out", help="folder to write the cases into, tests/cases by default")
     args = parser.parse_args()
+
+    global CASE_DIR
+    if args.out:
+        CASE_DIR = args.out
+    CaseBuilder.lead_override = args.lead
 
     selected = [case for case in CASES if not args.names or case[0] in args.names]
     all_counts = []

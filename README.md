@@ -31,7 +31,7 @@ Worst path of each mode and check in the release run of run 36 ([runs/run36_wors
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput, worst-case 1080p stream | 448 cycles a macroblock or fewer | 253, with headers sent up to five macroblocks ahead of their coefficients at a read latency of 96 fabric cycles; a stream that sends each header directly before its own coefficients takes 460 to 558 cycles at read latencies of 32 to 128 fabric cycles, above the 448 (throughput chapter, section Look-ahead) | bench `workload`, sign-off `bench` and `goals` |
+| Throughput, worst-case 1080p stream | 448 cycles a macroblock or fewer | 253, with coded headers sent up to five macroblocks ahead of their coefficients, at a read latency of 96 fabric cycles; a stream that sends each header directly before its own coefficients takes 518 and does not reach 448 (throughput chapter, section Look-ahead) | bench `workload`, sign-off `bench` and `goals` |
 | Core clock setup, slow corner, 5% OCV | met at 8.417 ns | met, +0.183 ns | sign-off `slack` |
 | Hold, every mode and corner | met | met, worst +0.048 ns (shift mode, fast corner; functional mode +0.049 ns) | sign-off `slack` |
 | Core insertion delay and skew, every flop and SRAM clock pin | at most 2.7 ns and 0.6 ns | 2.198 ns and 0.580 ns (late, slow corner, 5% derate, extracted) | `scripts/check_clock_tree.tcl` |
