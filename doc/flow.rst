@@ -161,7 +161,7 @@ Second ECO round: sizing on the extracted wires
 - Each corner reads a copy of the extraction with its capacitance scaled as sign-off scales it: 1.12 times nominal at the slow corner and 0.88 times at the fast one (see the correlation section below). The copy differs only in its ``*C_UNIT`` line, and the round stops if the header does not hold exactly one such line.
 - Before anything else the round makes the clock steps of ``flow/eco_clock_steps.tcl``, so that they are routed by this round and the third round's hold repair times them on their extracted wires. Run 34 made them in the third round, whose hold repair timed the new clock buffer's input net on a placement estimate (0.149 pF, a stage of 0.055 ns at the fast corner) where the router gave it 0.233 pF and 0.130 ns; the registers below that buffer were clocked 70 ps later than the repair had assumed, and ``row1.wdata_q[54]_reg`` missed hold by 3.9 ps at sign-off.
 
-  - While the register clock pins of ``clk_core`` spread by more than 0.55 ns on the first round's scaled extraction (slow corner), the clock buffers below drive 16 on the tree paths to the latest pins (within 0.02 ns of the latest, walked up through clock gates) whose stage to the pin below them takes over 0.3 ns are tried one at a time, slowest stage first, one drive step up (to 8, then 16). A step is kept only if the skew falls by at least 5 ps and the worst setup slack stays at or above the lesser of 0 and its value before; otherwise it is undone. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. Run 34 met the same case at ``row1.macro`` (``row0.wdata`` registers, 0.575 ns from a drive-4 leaf to its gate copy): on its first round's database the step took the skew from 0.777 to 0.552 ns with two leaves at drive 8. The round's figures scale the capacitance as sign-off does; the own check reads the extraction unscaled and about 6% less skew.
+  - While the register clock pins of ``clk_core`` spread by more than 0.55 ns on the first round's scaled extraction (slow corner), the clock buffers below drive 16 on the tree paths to the latest pins (within 0.02 ns of the latest, walked up through clock gates) whose stage to the pin below them takes over 0.3 ns are tried one at a time, slowest stage first, one drive step up (to 8, then 16). A step is kept only if the skew falls by at least 5 ps and the worst setup slack stays at or above the lesser of 0 and its value before; otherwise it is undone. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. Run 34 met the same case at ``row1.macro`` (``row0.wdata`` registers, 0.575 ns from a drive-4 leaf to its gate copy): on its first round's database the step took the skew from 0.777 to 0.552 ns with two leaves at drive 8. The round's figures, like the own check's, scale the extracted capacitance as sign-off does at the slow corner (1.12).
   - A clock net over the fanout limit (counted as sign-off counts it, without antenna diodes) keeps 7 of its loads, and the rest, starting from the two that stand closest together, go behind one buffer of the driver's cell at their centre. In run 34 the first round split a 9-pin leaf into two buffers, and the branch above them then drove 9 pins. The buffer's nets are timed on placement estimates in this round and on their extracted wires in the next.
 
 - It lists every net with a pin over its slew or capacitance limit at either corner when read with a fifth more wire capacitance than sign-off reads, and every net driven on a path within 0.3 ns of the setup limit at the slow corner (on nominal capacitance, sign-off read 0.2 to 0.34 ns less slack than the flow's extraction in runs 16 and 18).
@@ -247,7 +247,7 @@ The sign-off command leaves some targets to the project. These scripts cover the
    * - ``scripts/check_cells.tcl``
      - No instance outside ``cells_approved.txt``, fill, tie and antenna cells included, and no drive-16 cell that drives a net other than a clock net.
    * - ``scripts/check_clock_tree.tcl``
-     - Late arrival at the slow corner, with the 5% derate, at every flip-flop and SRAM clock pin: ``clk_core`` insertion at most 2.7 ns and skew at most 0.6 ns, and each SRAM clocked 0 to 0.25 ns ahead of the earliest of its interface registers. On a routed database it extracts the parasitics itself. ``clk_fab`` is reported without a limit.
+     - Late arrival at the slow corner, with the 5% derate, at every flip-flop and SRAM clock pin: ``clk_core`` insertion at most 2.7 ns and skew at most 0.6 ns, and each SRAM clocked 0 to 0.25 ns ahead of the earliest of its interface registers. On a routed database it extracts the parasitics itself and scales their capacitance by 1.12, as sign-off does at the slow corner. A SPEF given in ``CHECK_SPEF`` is taken as a nominal extraction and scaled the same way. ``clk_fab`` is reported without a limit.
    * - ``scripts/check_hold_cells.tcl``
      - Hold buffers (``hold*``) and the SRAM delay cells together under 8% of the standard-cell area, fill left out.
    * - ``scripts/check_floorplan.tcl``

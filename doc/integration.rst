@@ -46,7 +46,7 @@ The corners are slow (slow_1p08V_125C), typical (typ_1p20V_25C) and fast (fast_1
 
 .. include:: release/sram_arrival.rst
 
-``scripts/clock_report.tcl`` measures one corner in each OpenROAD session and writes ``clock_report_CORNER.txt`` with the figures with and without the derates. It reads ``build/vdec/final.odb`` and ``build/vdec/final.spef`` unless ``CHECK_DB`` and ``CHECK_SPEF`` name others, and it stops if a clock net has no parasitics. Run it from the repository root once for each of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``::
+``scripts/clock_report.tcl`` measures one corner in each OpenROAD session and writes ``clock_report_CORNER.txt`` with the figures with and without the derates. It reads ``build/vdec/final.odb`` and ``build/vdec/final.spef`` unless ``CHECK_DB`` and ``CHECK_SPEF`` name others, scales the nominal extraction's capacitance to the corner as sign-off does (1.12 slow, 1.0 typical, 0.88 fast), and stops if a clock net has no parasitics. Run it from the repository root once for each of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``::
 
    OUT_DIR=build/vdec TOP=vdec THREADS=1 PLATFORM_DIR=/opt/orfs/flow/platforms/ihp-sg13g2 \
      SDC_FUNC=constraints/vdec_func.sdc CLOCK_CORNER=typ_1p20V_25C \

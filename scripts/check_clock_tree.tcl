@@ -1,5 +1,6 @@
 # Clock tree latency and skew check
 source flow/settings.tcl
+source flow/corners.tcl
 
 set check_name clock_tree
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/vdec/final.odb"}]
@@ -81,26 +82,33 @@ foreach clock {clk_core clk_fab} {
 # Propagate the clocks first, because the placement estimate skips ideal clock nets
 set_propagated_clock [all_clocks]
 
-# Take parasitics from a given SPEF, else extract a routed database, else estimate from placement
+# Take parasitics from a given nominal SPEF, else extract a routed database, else estimate
+# from placement. Extracted capacitance is scaled to the slow corner as sign-off scales it.
+set slow_scale [dict get $cap_scale slow]
 set routed_nets 0
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr routed_nets } }
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     if {![file readable $::env(CHECK_SPEF)]} { finish 0 "cannot read $::env(CHECK_SPEF)" }
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "read from $::env(CHECK_SPEF)"
+    close [file tempfile spef_path /tmp/check_clock_tree_slow.spef]
+    if {[catch {scale_spef $::env(CHECK_SPEF) $spef_path $slow_scale} message]} { finish 0 $message }
+    read_spef $spef_path
+    file delete $spef_path
+    set parasitics "read from $::env(CHECK_SPEF) with capacitance x$slow_scale"
 } elseif {$routed_nets} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     # Pass the extraction on through a SPEF, because extract_parasitics alone leaves every
     # driver unannotated for timing.
-    close [file tempfile spef_path /tmp/check_clock_tree.spef]
-    write_spef $spef_path
+    close [file tempfile nominal_path /tmp/check_clock_tree.spef]
+    close [file tempfile spef_path /tmp/check_clock_tree_slow.spef]
+    write_spef $nominal_path
+    if {[catch {scale_spef $nominal_path $spef_path $slow_scale} message]} { finish 0 $message }
     read_spef $spef_path
-    file delete $spef_path
-    set parasitics "extracted from $routed_nets routed nets with IHP_rcx_patterns.rules"
+    file delete $nominal_path $spef_path
+    set parasitics "extracted from $routed_nets routed nets with IHP_rcx_patterns.rules, capacitance x$slow_scale"
 } else {
     estimate_parasitics -placement
-    set parasitics "estimated from placement, because the database is not routed"
+    set parasitics "estimated from placement and not scaled, because the database is not routed"
 }
 puts "clock_tree: parasitics $parasitics"
 

@@ -36,8 +36,14 @@ foreach cell $sram_cells {
 read_db $database
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-puts "clock_report: reading $spef"
-read_spef $spef
+
+# Scale the nominal extraction's capacitance to the corner, as sign-off does
+set corner_scale [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88} $corner]
+puts "clock_report: reading $spef with capacitance x$corner_scale"
+close [file tempfile scaled_spef /tmp/clock_report.spef]
+if {[catch {scale_spef $spef $scaled_spef $corner_scale} message]} { fail $message }
+read_spef $scaled_spef
+file delete $scaled_spef
 
 # Walk each clock from its port through buffers, inverters, delay cells and clock gates
 proc clock_drivers {port} {
@@ -134,7 +140,7 @@ file mkdir $reports
 set report $reports/clock_report_$corner.txt
 set handle [open $report w]
 puts $handle "Clock arrivals of $database at $corner"
-puts $handle "Parasitics from $spef, constraints $sdc, clocks propagated, rising edge less its source time."
+puts $handle "Parasitics from $spef with capacitance x$corner_scale, constraints $sdc, clocks propagated, rising edge less its source time."
 puts $handle ""
 puts $handle [format "%-9s %-8s %6s %8s %8s %8s %8s" clock derate pins "min ns" "mean ns" "max ns" "skew ns"]
 foreach clock {clk_core clk_fab} {
