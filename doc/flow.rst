@@ -162,6 +162,7 @@ Second ECO round: sizing on the extracted wires
 - Before anything else the round makes the clock steps of ``flow/eco_clock_steps.tcl``, so that they are routed by this round and the third round's hold repair times them on their extracted wires. Run 34 made them in the third round, whose hold repair timed the new clock buffer's input net on a placement estimate (0.149 pF, a stage of 0.055 ns at the fast corner) where the router gave it 0.233 pF and 0.130 ns; the registers below that buffer were clocked 70 ps later than the repair had assumed, and ``row1.wdata_q[54]_reg`` missed hold by 3.9 ps at sign-off.
 
   - While the register clock pins of ``clk_core`` spread by more than 0.55 ns on the first round's scaled extraction (slow corner), the clock buffers below drive 16 on the tree paths to the latest pins (within 0.02 ns of the latest, walked up through clock gates) whose stage to the pin below them takes over 0.3 ns are tried one at a time, slowest stage first, one drive step up (to 8, then 16). A step is kept only if the skew falls by at least 5 ps and the worst setup slack stays at or above the lesser of 0 and its value before; otherwise it is undone. In run 32 the own check read 0.610 ns of skew on the final database: the latest pins, ``row1.wdata[57..62]_reg``, hung on a clock gate copy in the ``row1``/``row2`` channel whose drive-4 leaf stood above ``row2.macro``, and the wire round the macro took 0.56 ns. With that leaf at drive 8, timed on run 32's final extraction, the check read 0.544 ns; at drive 16 the leaf's other sinks became the earliest pins and it read 0.580 ns. Run 34 met the same case at ``row1.macro`` (``row0.wdata`` registers, 0.575 ns from a drive-4 leaf to its gate copy): on its first round's database the step took the skew from 0.777 to 0.552 ns with two leaves at drive 8. The round's figures, like the own check's, scale the extracted capacitance as sign-off does at the slow corner (1.12).
+  - While ``clk_core`` pins stand more than 0.55 ns under the latest one, the highest clock buffers whose whole subtree lies more than 0.15 ns under the latest pin and holds such an early pin are sized one step down (16 to 8 to 4 to 2), all at once, and one at a time where the batch fails. A batch is kept if the early deficit (the sum of each pin's distance under that line) falls, the latest pin does not move later, the worst setup slack stays at or above the lesser of 0 and its value before, and every SRAM still leads its earliest interface register by 0.02 to 0.23 ns (or by no less and no more than before). The late end alone could not meet the limit: run 38's routed tree (before the ECO rounds) read 0.699 ns of skew at the slow corner with scaled capacitance, its latest pins were ``row0`` read and write registers in the channel at 2.51 ns, and sizing their leaves up slowed the branch above them. Its earliest pins were whole branches near the root (``mb`` and ``u_itx`` registers from 1.81 ns) and the SRAM clock pins, which hang on branches above their read leaves. On that database the step sized 8 buffers down, among them the root buffers ``clkbuf_0_clk_core`` and three branches of ``clk_core_regs``, and took the skew to 0.549 ns (1.930 to 2.479 ns) with SRAM leads of -0.008 to 0.131 ns (``row0`` was -0.006 ns before) and the worst setup slack better by 0.10 ns.
   - A clock net over the fanout limit (counted as sign-off counts it, without antenna diodes) keeps 7 of its loads, and the rest, starting from the two that stand closest together, go behind one buffer of the driver's cell at their centre. In run 34 the first round split a 9-pin leaf into two buffers, and the branch above them then drove 9 pins. The buffer's nets are timed on placement estimates in this round and on their extracted wires in the next.
 
 - It lists every net with a pin over its slew or capacitance limit at either corner when read with a fifth more wire capacitance than sign-off reads, and every net driven on a path within 0.3 ns of the setup limit at the slow corner (on nominal capacitance, sign-off read 0.2 to 0.34 ns less slack than the flow's extraction in runs 16 and 18).
@@ -178,7 +179,7 @@ Third ECO round: the electrical limits
 - Fanout is counted on every signal net as sign-off counts it, without antenna diodes. Sign-off judges the nets that switch in its modes; the kit's limit of 8 binds the others too, such as the test enables of the clock gates, which both modes hold constant and which had up to 46 loads in run 22. A net over the limit keeps its most critical loads (least setup slack) on its driver, and the rest go, in groups of at most 8 cut along the longer side of their spread, to a ``sg13g2_buf_2`` (``_4`` where the group spans over 300 um) at the middle of each group, so that the driver keeps at most 8 loads.
 - Every pin within 10% of its slew or capacitance limit at either corner, read with a tenth more capacitance than sign-off's scale, has its driver sized up to a drive whose limit holds the load with a third to spare (the kit's limit is 300 fF a unit of drive); a driver that cannot be sized (a port, an SRAM output, a cell at its largest) gets a buffer, half-way along a net with one load and beside the driver otherwise. In run 22 the input buffer of ``m_axi_rdata[48]``, a drive-1 cell on a 1.3 mm net, read 244 fF before the second round, under that round's margin, and 371 fF after the round had routed again round its own changes.
 - Hold is repaired with delay cells as in the other rounds, setup is not repaired: only loads that are not the most critical move behind a buffer, and sizing up speeds the driver.
-- The clock steps are the second round's: this round reports the skew of the ``clk_core`` register clock pins on its extraction, and gives a clock net over the fanout limit its buffer only should the second round have left one.
+- The clock steps of the second round run again, sizing only, on this round's extraction of the second round's routing, because routing moves the skew (run 35 read 0.552 ns after the second round's steps and 0.603 ns here). A clock net over the fanout limit gets its buffer here only should the second round have left one.
 - New and resized cells are legalized around the locked others, the touched nets are routed again, and the round counts fanout once more on the result and stops if a signal net is still over 8.
 
 Correlation with sign-off

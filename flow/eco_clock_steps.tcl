@@ -171,7 +171,225 @@ proc clock_skew_steps {} {
         if {!$kept} break
     }
     puts [format "eco: %d clock buffers above the latest clk_core pins sized up, skew %.3f ns" [dict size $slow_leaves] $skew]
-    return $slow_leaves
+    return [clock_early_steps $slow_leaves]
+}
+
+# Early clock subtrees. Sizing at the late end stops where the latest pins sit behind a
+# drive-16 stage or a wire round an SRAM. The other end is free to move, since the latest pin
+# lies 0.5 ns under the insertion limit: the earliest pins (run 36: pic and u_itx.u_bfly
+# registers at 1.62 ns against a mean of 1.94) hang on short branches near the root. So the
+# highest clock buffers whose whole subtree lies more than early_room under the latest pin
+# are sized one step down (16 to 8 to 4 to 2), all at once, while pins stand under the latest
+# less early_goal. A batch is kept if the early deficit (the sum of each pin's distance under
+# that line) falls, the latest pin stays, and the worst setup slack stays at or above
+# min(0, its value before), and every SRAM still leads its earliest interface register by
+# lead_low to lead_high (or by no less and no more than before, where it was outside);
+# otherwise its buffers are tried one at a time under the same rule. The SRAM clock pins hang
+# on branches above their read leaves, so they are among the earliest pins and move with the
+# branch above them.
+set early_goal 0.55
+set early_room 0.15
+set early_rounds 8
+set lead_low 0.02
+set lead_high 0.23
+set smaller_buffer {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+
+# Each SRAM clock pin with the clock pins of the registers that drive its inputs or take its
+# outputs, all as database terminals
+proc sram_interfaces {} {
+    set interfaces [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_cells} continue
+        set cell [get_cells [$inst getName]]
+        set sram_pin [$inst findITerm A_CLK]
+        set names [dict create]
+        set inputs {}
+        set outputs {}
+        foreach pin [get_pins -of_objects $cell] {
+            set direction [get_property $pin direction]
+            if {$direction eq "input" && [get_name $pin] ne "A_CLK"} { lappend inputs $pin }
+            if {$direction eq "output"} { lappend outputs $pin }
+        }
+        set ends [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]
+        foreach pin $ends {
+            set owner [[sta::sta_to_db_pin $pin] getInst]
+            foreach iterm [$owner getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $iterm ne $sram_pin} { dict set names $iterm 1 }
+            }
+        }
+        dict set interfaces $sram_pin [dict keys $names]
+    }
+    return $interfaces
+}
+
+# Lead of each SRAM clock over its earliest interface register, from the arrivals of core_spread
+proc sram_leads {pins} {
+    set arrival [dict create]
+    foreach item $pins { dict set arrival [sta::sta_to_db_pin [lindex $item 0]] [lindex $item 1] }
+    set leads [dict create]
+    dict for {sram_pin flops} $::interfaces {
+        set first 1e9
+        foreach flop $flops {
+            if {[dict exists $arrival $flop]} { set first [expr {min($first, [dict get $arrival $flop])}] }
+        }
+        dict set leads $sram_pin [expr {$first - [dict get $arrival $sram_pin]}]
+    }
+    return $leads
+}
+
+# Each clock buffer of a tree with the clock pins below it, through buffers and clock gates
+proc clock_subtrees {port} {
+    set below [dict create]
+    set order {}
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_\d+$} $master] || ([string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                if {[string match sg13g2_buf_* $master]} { lappend order $inst }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    # Fill the sink lists from the leaves up, deepest buffers first
+    foreach inst [lreverse $order] {
+        set sinks {}
+        set children {}
+        set next [list [[$inst findITerm X] getNet]]
+        while {[llength $next]} {
+            set net [lindex $next 0]
+            set next [lrange $next 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[regexp {^sg13g2_buf_\d+$} $master]} {
+                    lappend children $load
+                    set sinks [concat $sinks [dict get $below $load sinks]]
+                } elseif {[string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend next [[$load findITerm GCLK] getNet]
+                } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        dict set below $inst [dict create sinks $sinks children $children]
+    }
+    return $below
+}
+
+proc early_deficit {pins line} {
+    set deficit 0.0
+    foreach item $pins {
+        if {[lindex $item 1] >= $line} break
+        set deficit [expr {$deficit + $line - [lindex $item 1]}]
+    }
+    return $deficit
+}
+
+# Size the given buffers one step down and keep them if the rule above holds; returns 1 if kept
+proc try_smaller {insts pins_var setup_floor sized_var} {
+    upvar $pins_var pins
+    upvar $sized_var sized
+    set latest [lindex $pins end 1]
+    set line [expr {$latest - $::early_goal}]
+    set deficit [early_deficit $pins $line]
+    set old {}
+    foreach inst $insts {
+        lappend old [[$inst getMaster] getName]
+        replace_cell [get_cells [$inst getName]] [dict get $::smaller_buffer [[$inst getMaster] getName]]
+    }
+    set trial [core_spread]
+    set trial_deficit [early_deficit $trial $line]
+    set trial_setup [worst_setup]
+    set ok [expr {$trial_deficit < $deficit - 0.001 && [lindex $trial end 1] <= $latest + 0.001 && $trial_setup >= $setup_floor}]
+    set leads [sram_leads $pins]
+    set trial_leads [sram_leads $trial]
+    set lead_range {}
+    dict for {sram_pin lead} $trial_leads {
+        set before [dict get $leads $sram_pin]
+        if {$lead < min($::lead_low, $before) - 0.001 || $lead > max($::lead_high, $before) + 0.001} { set ok 0 }
+        lappend lead_range $lead
+    }
+    puts [format "eco: %d clock buffers one step smaller: early deficit %.3f -> %.3f ns, %.3f to %.3f ns, worst setup %.3f ns, SRAM leads %.3f to %.3f ns, %s" \
+        [llength $insts] $deficit $trial_deficit [lindex $trial 0 1] [lindex $trial end 1] $trial_setup \
+        [tcl::mathfunc::min {*}$lead_range] [tcl::mathfunc::max {*}$lead_range] [expr {$ok ? "kept" : "undone"}]]
+    if {$ok} {
+        foreach inst $insts cell $old {
+            if {![dict exists $sized $inst]} { dict set sized $inst $cell }
+        }
+        set pins $trial
+        return 1
+    }
+    foreach inst $insts cell $old {
+        replace_cell [get_cells [$inst getName]] $cell
+    }
+    return 0
+}
+
+# Returns the dictionary it is given with the buffers it sized down added, each with its cell before
+proc clock_early_steps {sized} {
+    set ::interfaces [sram_interfaces]
+    set subtrees [clock_subtrees clk_core]
+    set pins [core_spread]
+    set setup_floor [expr {min(0.0, [worst_setup])}]
+    puts [format "eco: early clk_core subtrees, %d clock buffers, %d SRAMs with %d interface registers" \
+        [dict size $subtrees] [dict size $::interfaces] [llength [concat {*}[dict values $::interfaces]]]]
+    for {set round 0} {$round < $::early_rounds} {incr round} {
+        set arrival [dict create]
+        foreach item $pins { dict set arrival [sta::sta_to_db_pin [lindex $item 0]] [lindex $item 1] }
+        set latest [lindex $pins end 1]
+        if {$latest - [lindex $pins 0 1] <= $::early_goal} break
+
+        # Buffers that can shrink, whose subtree is early and holds a pin under the line
+        set line [expr {$latest - $::early_goal}]
+        set early [dict create]
+        dict for {inst entry} $subtrees {
+            if {![dict exists $::smaller_buffer [[$inst getMaster] getName]]} continue
+            set sinks [dict get $entry sinks]
+            if {![llength $sinks]} continue
+            set high 0.0
+            set low 1e9
+            set free 1
+            foreach sink $sinks {
+                if {![dict exists $arrival $sink]} { set free 0; break }
+                set high [expr {max($high, [dict get $arrival $sink])}]
+                set low [expr {min($low, [dict get $arrival $sink])}]
+            }
+            if {$free && $high < $latest - $::early_room && $low < $line} { dict set early $inst 1 }
+        }
+
+        # Keep the highest of them, those with no such buffer anywhere above, walking from the root
+        set covered [dict create]
+        set chosen {}
+        foreach inst [lreverse [dict keys $subtrees]] {
+            if {[dict exists $covered $inst]} {
+                set below 1
+            } else {
+                set below [dict exists $early $inst]
+                if {$below} { lappend chosen $inst }
+            }
+            if {$below} {
+                foreach child [dict get $subtrees $inst children] { dict set covered $child 1 }
+            }
+        }
+        if {![llength $chosen]} break
+        if {[try_smaller $chosen pins $setup_floor sized]} continue
+        set kept 0
+        foreach inst $chosen {
+            incr kept [try_smaller [list $inst] pins $setup_floor sized]
+        }
+        if {!$kept} break
+    }
+    puts [format "eco: %d clock buffers sized in all, clk_core %.3f to %.3f ns, skew %.3f ns" [dict size $sized] \
+        [lindex $pins 0 1] [lindex $pins end 1] [expr {[lindex $pins end 1] - [lindex $pins 0 1]}]]
+    return $sized
 }
 
 # A clock net over the fanout limit (run 34: the first round split a 9-pin leaf into two

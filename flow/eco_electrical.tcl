@@ -168,12 +168,10 @@ dict for {db_net pin_name} $electrical_nets {
         lappend buffer [list $db_net $driver $load $pin_name]
     }
 }
-# 3. The clock buffers above the latest clk_core pins were sized in the second round, whose
-# routing this round reads; their skew here, for the record
-set slow_leaves [dict create]
-set pins [core_spread]
-puts [format "eco: clk_core register clock pins %d, %.3f to %.3f ns, skew %.3f ns (target of the second round %.2f ns)" \
-    [llength $pins] [lindex $pins 0 1] [lindex $pins end 1] [expr {[lindex $pins end 1] - [lindex $pins 0 1]}] $skew_target]
+# 3. The clock steps again, sizing only, on the second round's routed and extracted wires.
+# Run 35 read 0.552 ns of skew after the second round's steps and 0.603 ns here once that
+# round had routed them.
+set slow_leaves [clock_skew_steps]
 puts "eco: [llength $splits] nets to split, [llength $resize] drivers to size up, [llength $buffer] nets to buffer"
 
 if {[llength $splits] + [llength $resize] + [llength $buffer] + [dict size $slow_leaves] + [llength $clock_fanout] == 0} {
