@@ -1,7 +1,7 @@
 Integration of the vdec block
 =============================
 
-The block ``vdec`` is a flat hard macro of 2,757.60 by 1,848.42 um on IHP SG13G2, with its origin at the south-west corner. It takes the command stream of the codec DSP at its west edge, reads reference samples over an AXI4 read port at its north edge and sends reconstructed samples to the loop filter at its east edge. Its clock, reset and test pins stand at the centre of the south edge, except ``clk_fab`` and ``fab_rst_n``, which stand among the AXI pins. You build it in from the GDS and netlist in ``build/vdec/`` and the abstract, constraints, timing models and parasitics in ``build/vdec/views/``. The constraints are ``vdec_func.sdc`` for functional mode and ``vdec_shift.sdc`` for shift mode. The measured figures below come from run 36, release 1.2 (``make signoff`` of commit 7c23ddc and the release run on the same build), unless the text names another source. Every table headed run 36 is written by ``scripts/integration_tables.py`` from that build's reports and its release run's ``report.json`` into ``doc/release/``. Release 1.2 gates the clock of registers that hold their value in most cycles (the clock gating document), which takes the power at the workload from 153.7 mW in release 1.1 to 90.9 mW; the ports, their budgets and the constraints are those of release 1.1, and the die is 1.44 um wider.
+The block ``vdec`` is a flat hard macro of 2,756.16 by 1,848.42 um on IHP SG13G2, with its origin at the south-west corner. It takes the command stream of the codec DSP at its west edge, reads reference samples over an AXI4 read port at its north edge and sends reconstructed samples to the loop filter at its east edge. Its clock, reset and test pins stand at the centre of the south edge, except ``clk_fab`` and ``fab_rst_n``, which stand among the AXI pins. You build it in from the GDS and netlist in ``build/vdec/`` and the abstract, constraints, timing models and parasitics in ``build/vdec/views/``. The constraints are ``vdec_func.sdc`` for functional mode and ``vdec_shift.sdc`` for shift mode. The measured figures below come from run 36, release 1.2 (``make signoff`` of commit 7c23ddc and the release run on the same build), unless the text names another source. Every table headed run 36 is written by ``scripts/integration_tables.py`` from that build's reports and its release run's ``report.json`` into ``doc/release/``. Release 1.2 gates the clock of registers that hold their value in most cycles (the clock gating document), which takes the power at the workload from 153.7 mW in release 1.1 to 90.9 mW; the ports, their budgets and the constraints are those of release 1.1, and the die is 1.44 um wider.
 
 Clocks
 ------
@@ -36,7 +36,7 @@ The block runs on two clocks that you may take from unrelated sources. Every pat
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Balance your clock tree to the block's arrival at its flops. The table gives the rising-edge arrival from each clock port at every flop and SRAM clock pin of run 36's routed design, on its final extraction (nominal capacitance) with each corner's Liberty (for the standard cells the copy that sign-off reads, in the flow's platform folder) and without the on-chip variation derates. The functional constraints' late derate of 5% raises every figure by 5%, which is how the clock tree check reads the slow corner. ``clk_core`` reaches 14,256 pins (14,248 flops and the 8 SRAMs) and ``clk_fab`` 1,548 flops.
+Balance your clock tree to the block's arrival at its flops. The table gives the rising-edge arrival from each clock port at every flop and SRAM clock pin of run 38's routed design, on its final extraction with the capacitance scaled as sign-off scales it at each corner, with each corner's Liberty (for the standard cells the copy that sign-off reads, in the flow's platform folder) and without the on-chip variation derates. The functional constraints' late derate of 5% raises every figure by 5%, which is how the clock tree check reads the slow corner. ``clk_core`` reaches 14,261 pins (14,253 flops and the 8 SRAMs) and ``clk_fab`` 1,548 flops.
 
 The port budgets count from the last column, the mean arrival at the flops that sign-off measures with the wire capacitance of the extraction scaled by 1.12 at the slow corner and 0.88 at the fast one. Each corner's parasitics and timing model in ``build/vdec/views/`` are written on the extraction scaled in the same way (1.0 at the typical corner).
 
@@ -227,7 +227,7 @@ In run 36's netlist (872 tie-low and 11,954 tie-high cells in all, every one pla
 Layout checks
 -------------
 
-.. list-table:: DRC and LVS, run 36
+.. list-table:: DRC and LVS, run 38
    :header-rows: 1
    :widths: 26 18 56
 
@@ -238,7 +238,7 @@ Layout checks
      - no marker
      - 590 KLayout rules, with the SRAMs as black boxes
    * - Extra rules
-     - no marker in five of six parts
+     - not run on run 38's GDS
      - Left out of the sign-off run above 10,000 cells and run on their own. On run 32's GDS they ended with no marker (862 rules); on run 36's GDS five of their six parts ended with no marker (93 rules), and the first (179 rules from NW.a on) had not ended after 66 minutes.
    * - Density rules
      - not run

@@ -62,4 +62,4 @@ The kit's extra DRC rules (signoff/vdec_extra_drc.toml, ``signoff run signoff/vd
 
 Left as they are: ``clk_core`` skew is 20 ps under its limit, with the latest pins on ``row0.wdata`` registers behind the clock gate copy ``u_ovl.u_low_cg.u_icg_split4``. Four mutants survive (doc/clock_gating.rst, section Surviving mutants). The density rules were not run, and no metal fill is drawn.
 
-``run36_signoff.txt``, ``run36_release.txt`` and ``run36_own_checks.txt`` are the log excerpts, ``run36_worst_paths.txt`` the worst setup and hold path of each mode from the release run (scripts/worst_paths.py), ``run36_power_breakdown.txt`` sign-off's power by class (scripts/power/signoff_breakdown.py), ``run36_cell_list.txt`` the cell list report, ``run36_views_readback.txt`` the views' read-back, and ``run36_final.png`` the layout (also ``final.png`` and ``final_zoom.png``). ``doc/release/`` holds the integration notes' tables, written by ``scripts/integration_tables.py`` from this build and its release run. This build is release 1.2.
+``run36_signoff.txt``, ``run36_release.txt`` and ``run36_own_checks.txt`` are the log excerpts, ``run36_worst_paths.txt`` the worst setup and hold path of each mode from the release run (scripts/worst_paths.py), ``run36_power_breakdown.txt`` sign-off's power by class (scripts/power/signoff_breakdown.py), ``run36_cell_list.txt`` the cell list report, ``run36_views_readback.txt`` the views' read-back, and ``run36_final.png`` the layout. ``doc/release/`` holds the integration notes' tables, written by ``scripts/integration_tables.py`` from this build and its release run. This build is release 1.2.

@@ -383,5 +383,6 @@ Cells are counted without buffers and ties, as the size check counts them. The r
 - ``run35_signoff.txt``, ``run35_own_checks.txt`` and ``run35_worst_paths.txt``: run 35, the second and third ECO rounds and every later stage of 33a261d, whose clock steps moved from the third round to the second (flow/eco_clock_steps.tcl), on 6 threads, on run 34's first-round database (copied with run 34's earlier stages; the clean build of 33a261d wrote the same ``5_3_eco.odb``, byte for byte), then ``make signoff``'s sign-off run and own checks. Not a clean build of one commit. ``SIGNOFF PASS`` (28 passed): hold +0.0487 ns (functional, fast corner; run 34 -0.0039 ns), setup +0.183 ns, power 90.912 mW; every own check passes (``clk_core`` insertion 2.198 ns, skew 0.580 ns; SRAM leads 0.054 to 0.159 ns; hold cells 1.05%). The second round's clock steps read 0.777 ns of skew on the first round's scaled extraction and 0.552 ns after two drive-4 leaves went to drive 8; once that round had routed them, the third round read 0.603 ns on its scaled extraction, and the own check 0.579 ns on the second round's extraction and 0.580 ns on the final database.
 - :doc:`run36_signoff`: release 1.2, ``make signoff`` in a clean clone of 7c23ddc (flow of 33a261d) and the release run on the same build: ``SIGNOFF PASS`` in both (28 and 29 passed), every own check passing, power 90.912 mW, setup +0.183 ns, hold +0.048 ns (shift, fast; functional +0.049 ns), ``clk_core`` insertion 2.198 ns and skew 0.580 ns, every figure equal to run 35's; ``run36_signoff.txt``, ``run36_release.txt``, ``run36_own_checks.txt``, ``run36_worst_paths.txt``, ``run36_power_breakdown.txt``, ``run36_clock_*.txt``, ``run36_views_readback.txt``, ``run36_cell_list.txt``, ``run36_extra_drc.txt`` and ``run36_final.png``.
 - ``run37_power_breakdown.txt``: run 37, ``make final`` in a clean clone of 3ebd8ed (release 1.1, 8 threads) and sign-off's ``power`` check on it, at 153.72 mW as in run 24: release 1.1's power by class from sign-off's per-instance report, the baseline of release 1.2's power work.
+- :doc:`run38_signoff`: release 1.3, ``make signoff`` of 5d113ab (stages up to the first ECO round built in the same clone at aaef869, with the same inputs) and the release run: the Norm-6 residual row and early-stopping picture fixes, the own clock tree check at sign-off's slow-corner capacitance, and the ECO rounds' sizing of early clock subtrees. ``SIGNOFF PASS`` (28 passed), power 91.501 mW, setup +0.0156 ns, hold +0.0498 ns; ``clk_core`` insertion 2.502 ns and skew 0.551 ns (0.698 ns on the routed tree before the ECO rounds); the own clock tree check fails on ``row0``'s lead (-0.006 ns); ``run38_signoff.txt``, ``run38_release.txt``, ``run38_own_checks.txt``, ``run38_worst_paths.txt``, ``run38_clock_*.txt``, ``run38_cell_list.txt``, ``run38_views_readback.txt``, ``run38_route_clock_tree.txt``, ``run38_route_clock_steps.txt`` and ``run38_final.png``, which ``final.png`` and ``final_zoom.png`` show.
 
-``run09_place_worst.txt`` lists the worst paths of run 9 and ``place.png`` is its layout. ``run15_worst_paths.txt``, ``run15_clock_tree.txt`` and ``run15_own_checks.txt`` are excerpts of the reports of run 15, and ``run16_worst_paths.txt``, ``run16_clock_tree.txt``, ``run16_own_checks.txt`` and ``run16_signoff.txt`` those of run 16. ``run20_worst_paths.txt``, ``run20_clock_tree.txt``, ``run20_own_checks.txt`` and ``run20_signoff.txt`` are those of run 20. ``run22_signoff.txt``, ``run22_own_checks.txt``, ``run22_clock_slow.txt``, ``run22_views_readback.txt`` and ``run22_cell_list.txt`` are those of run 22, and ``run23_signoff.txt``, ``run23_own_checks.txt``, ``run23_release.txt``, ``run23_clock_*.txt``, ``run23_views_readback.txt`` and ``run23_cell_list.txt`` those of run 23, and ``run24_signoff.txt``, ``run24_own_checks.txt``, ``run24_release.txt``, ``run24_clock_*.txt``, ``run24_views_readback.txt`` and ``run24_cell_list.txt`` those of run 24, whose layout ``final.png`` and ``final_zoom.png`` now show. ``run16_clean_rebuild.txt`` compares a clean checkout's checkpoints with the main build's, and ``own_check_faults.txt`` shows each physical check failing on a damaged database.
+``run09_place_worst.txt`` lists the worst paths of run 9 and ``place.png`` is its layout. ``run15_worst_paths.txt``, ``run15_clock_tree.txt`` and ``run15_own_checks.txt`` are excerpts of the reports of run 15, and ``run16_worst_paths.txt``, ``run16_clock_tree.txt``, ``run16_own_checks.txt`` and ``run16_signoff.txt`` those of run 16. ``run20_worst_paths.txt``, ``run20_clock_tree.txt``, ``run20_own_checks.txt`` and ``run20_signoff.txt`` are those of run 20. ``run22_signoff.txt``, ``run22_own_checks.txt``, ``run22_clock_slow.txt``, ``run22_views_readback.txt`` and ``run22_cell_list.txt`` are those of run 22, and ``run23_signoff.txt``, ``run23_own_checks.txt``, ``run23_release.txt``, ``run23_clock_*.txt``, ``run23_views_readback.txt`` and ``run23_cell_list.txt`` those of run 23, and ``run24_signoff.txt``, ``run24_own_checks.txt``, ``run24_release.txt``, ``run24_clock_*.txt``, ``run24_views_readback.txt`` and ``run24_cell_list.txt`` those of run 24. ``run16_clean_rebuild.txt`` compares a clean checkout's checkpoints with the main build's, and ``own_check_faults.txt`` shows each physical check failing on a damaged database.
