@@ -1,7 +1,7 @@
 Integration of the vdec block
 =============================
 
-The block ``vdec`` is a flat hard macro of 2,756.16 by 1,848.42 um on IHP SG13G2, with its origin at the south-west corner. It takes the command stream of the codec DSP at its west edge, reads reference samples over an AXI4 read port at its north edge and sends reconstructed samples to the loop filter at its east edge. Its clock, reset and test pins stand at the centre of the south edge, except ``clk_fab`` and ``fab_rst_n``, which stand among the AXI pins. You build it in from the GDS and netlist in ``build/vdec/`` and the abstract, constraints, timing models and parasitics in ``build/vdec/views/``. The constraints are ``vdec_func.sdc`` for functional mode and ``vdec_shift.sdc`` for shift mode. The measured figures below come from run 36, release 1.2 (``make signoff`` of commit 7c23ddc and the release run on the same build), unless the text names another source. Every table headed run 36 is written by ``scripts/integration_tables.py`` from that build's reports and its release run's ``report.json`` into ``doc/release/``. Release 1.2 gates the clock of registers that hold their value in most cycles (the clock gating document), which takes the power at the workload from 153.7 mW in release 1.1 to 90.9 mW; the ports, their budgets and the constraints are those of release 1.1, and the die is 1.44 um wider.
+The block ``vdec`` is a flat hard macro of 2,756.16 by 1,848.42 um on IHP SG13G2, with its origin at the south-west corner. It takes the command stream of the codec DSP at its west edge, reads reference samples over an AXI4 read port at its north edge and sends reconstructed samples to the loop filter at its east edge. Its clock, reset and test pins stand at the centre of the south edge, except ``clk_fab`` and ``fab_rst_n``, which stand among the AXI pins. You build it in from the GDS and netlist in ``build/vdec/`` and the abstract, constraints, timing models and parasitics in ``build/vdec/views/``. The constraints are ``vdec_func.sdc`` for functional mode and ``vdec_shift.sdc`` for shift mode. The measured figures below come from run 38, release 1.3 (``make signoff`` of commit 5d113ab), unless the text names another source. Every table headed run 38 is written by ``scripts/integration_tables.py`` from that build's reports and its sign-off run's ``report.json`` into ``doc/release/``. Release 1.3 is not signed off: ``row0`` is clocked 0.006 ns after its earliest interface register, outside the project's SRAM lead of 0 to 0.25 ns, while sign-off passes. Release 1.2 gates the clock of registers that hold their value in most cycles (the clock gating document), which takes the power at the workload from 153.7 mW in release 1.1 to about 91 mW; the ports, their budgets and the constraints are those of release 1.1.
 
 Clocks
 ------
@@ -79,7 +79,7 @@ Both resets are active low. Each is asserted asynchronously and released through
      - ``m_axi_rready`` rises at edge 3 of ``clk_fab``, so the first read beat can be taken at edge 4. Requests resume as the core queues them.
      - ``cmd_err`` stays set until the next configuration packet loads.
 
-Edge 4 of ``clk_core`` after every core reset and edge 4 of ``clk_fab`` after a fabric reset alone are stated in the interface document (section Resets) and checked by the testbench (Verification, section Checks). An RTL simulation of the frozen RTL (89a5844) also accepted a five-word configuration packet while the fabric was in reset. At power-on the same simulation released the fabric 10 core cycles before the core, the core 10 core cycles before the fabric, and both in the same cycle. In each order the first command word was accepted at edge 4 of ``clk_core`` and ``m_axi_rready`` was high at edge 4 of ``clk_fab``. The RTL changed after that freeze for the clock gating and the reset of the reference fetcher's request word (the clock gating document); this simulation was not repeated on release 1.2's RTL. Release 1.2's bench checks the edges stated in the interface document in all twelve runs, and the four-state reset simulation (``scripts/reset_x_sim.sh``) passes on run 36's synthesized and final netlists.
+Edge 4 of ``clk_core`` after every core reset and edge 4 of ``clk_fab`` after a fabric reset alone are stated in the interface document (section Resets) and checked by the testbench (Verification, section Checks). An RTL simulation of the frozen RTL (89a5844) also accepted a five-word configuration packet while the fabric was in reset. At power-on the same simulation released the fabric 10 core cycles before the core, the core 10 core cycles before the fabric, and both in the same cycle. In each order the first command word was accepted at edge 4 of ``clk_core`` and ``m_axi_rready`` was high at edge 4 of ``clk_fab``. The RTL changed after that freeze for the clock gating and the reset of the reference fetcher's request word (the clock gating document); this simulation was not repeated on the RTL of releases 1.2 and 1.3. Release 1.3's bench checks the edges stated in the interface document in all twelve runs, and the four-state reset simulation (``scripts/reset_x_sim.sh``) passes on run 38's synthesized and final netlists.
 
 Because the block forgets its outstanding bursts on a fabric reset, reset your side of the AXI port with ``fab_rst_n`` as well, so that no beat of a burst issued before the reset arrives after it. Hold ``core_rst_n`` low for at least 5 ``clk_core`` cycles and ``fab_rst_n`` for at least 6 ``clk_fab`` cycles. Keep ``test_mode`` low in functional mode, because it bypasses both synchronizers.
 
@@ -122,7 +122,7 @@ The reset ports are asynchronous. The constraints bound the path from each to it
 
 In functional mode the scan ports carry no function. ``scan_out`` then follows the last flop of each chain, so ignore it, and ``scan_in`` may hold any value. The constraints bound both to one core period without a hold check. The constraints drive every input, the clocks included, from an ``sg13g2_buf_4`` and load every port with 10 fF. The Liberty models leave that driver out, so that your own drivers are counted once.
 
-The hand-off views are read back into a small top level that applies these budgets (``make views-readback``). The model figure is the setup time of an input, or the clock-to-output delay of an output at 10 fF, with the late derate of 1.05. The limit is the period less the setup uncertainty and the budget, moved by the insertion delay of the timing model (1.607 ns for ``clk_core`` and 1.235 ns for ``clk_fab`` at the slow corner in run 36). The slack also counts the ``sg13g2_buf_4`` driver of an input. Ten outputs have no arc because they are tied to a constant (``m_axi_araddr[0]`` to ``m_axi_araddr[3]`` and ``m_axi_arlen[2]`` to ``m_axi_arlen[7]``).
+The hand-off views are read back into a small top level that applies these budgets (``make views-readback``). The model figure is the setup time of an input, or the clock-to-output delay of an output at 10 fF, with the late derate of 1.05. The limit is the period less the setup uncertainty and the budget, moved by the insertion delay of the timing model (1.834 ns for ``clk_core`` and 1.228 ns for ``clk_fab`` at the slow corner in run 38). The slack also counts the ``sg13g2_buf_4`` driver of an input. Ten outputs have no arc because they are tied to a constant (``m_axi_araddr[0]`` to ``m_axi_araddr[3]`` and ``m_axi_arlen[2]`` to ``m_axi_arlen[7]``).
 
 .. include:: release/readback.rst
 
