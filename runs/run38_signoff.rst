@@ -51,6 +51,6 @@ Results
 
 Setup is 0.17 ns thinner than in release 1.2. The first round's extraction read -0.801 ns, the second round's sizing repair brought it to +0.201 ns on placement estimates for its split nets, and its routing took it back to +0.008 ns; the third round repairs no setup.
 
-The release run on the same build had not ended when this record was written.
+The release run on the same build (``-j 6``) ended ``SIGNOFF PASS`` (29 passed, ``record`` among them, which holds its figures to those that ``make signoff`` wrote to runs/signoff.csv; lock not applicable in the clone), with the same worst paths (``run38_worst_paths.txt``). ``make signoff`` exited with an error, because the own clock tree check failed; every other own check passed (cells, hold cells 1.18%, floorplan and scan targets, scan shift through all 16 chains, four-state reset on both netlists). The integration notes' tables in ``doc/release/`` were written by ``scripts/integration_tables.py`` from this build and the sign-off run of ``make signoff``. The kit's extra DRC rules were not run on this GDS. ``make ci`` in a clean clone of 0b1a8a6 with an empty HOME passed in 8 minutes 29 seconds.
 
 ``run38_signoff.txt``, ``run38_release.txt`` and ``run38_own_checks.txt`` are the log excerpts, ``run38_worst_paths.txt`` the worst path of each mode and check from the release run, ``run38_clock_*.txt`` the clock arrivals of each corner, ``run38_cell_list.txt`` the cell list report, ``run38_views_readback.txt`` the views' read-back and ``run38_final.png`` the layout.

@@ -13,11 +13,11 @@ The picture shows the routed design of run 38, release 1.3 (`make picture`), dra
 | 1.0 | run 23 | 21a1d12 | `SIGNOFF PASS` | `SIGNOFF PASS` | clock tree check failed (`clk_core` skew 0.611 ns against 0.6) | 153.0 mW |
 | 1.1 | run 24 | 3ebd8ed | `SIGNOFF PASS` | `SIGNOFF PASS` | all pass | 153.7 mW |
 | 1.2 | run 36 | 7c23ddc | `SIGNOFF PASS` | `SIGNOFF PASS` | all pass | 90.9 mW |
-| 1.3 | run 38 | 5d113ab | `SIGNOFF PASS` | not ended | clock tree check failed (`row0` clocked 0.006 ns after its earliest interface register; skew 0.551 ns and insertion 2.502 ns met) | 91.5 mW |
+| 1.3 | run 38 | 5d113ab | `SIGNOFF PASS` | `SIGNOFF PASS` | clock tree check failed (`row0` clocked 0.006 ns after its earliest interface register; skew 0.551 ns and insertion 2.502 ns met) | 91.5 mW |
 
 Each release builds from its commit with `make signoff` in a clean clone (run 38's stages up to the first ECO round ran in that clone at aaef869, whose inputs to them are the same), `build/` linked to an empty folder, every stage on 8 threads, in one go from synthesis to the own checks, followed by `signoff run signoff/vdec.toml --release --out build/signoff/release` on the same build. The table of targets below is that of **release 1.3**, which is not signed off: one own check fails.
 
-**Release 1.3** is the build of run 38 ([runs/run38_signoff.rst](runs/run38_signoff.rst)). It mends two decoding faults: a row-skip bit of 1 in a Norm-6 residual row with no columns made the bitplane decoder read 128 flag bits, and a configuration that loaded while the last Cr rows of a picture that stopped early were still in flight made the overlap unit send Cr row 7 as a one-word group. The bench's `edges` run has two new cases for them, which fail on release 1.2's RTL. The own clock tree check now reads the slow corner with sign-off's capacitance scaling (1.12), at which release 1.2's flow left the skew over its limit, and the ECO rounds size early clock subtrees down (doc/flow.rst, section Second ECO round). `make signoff` ended **`SIGNOFF PASS`** (28 passed; [runs/run38_signoff.txt](runs/run38_signoff.txt)) and the release run on the same build had not ended when this was written. Every own check passed but the clock tree check ([runs/run38_own_checks.txt](runs/run38_own_checks.txt)): `clk_core` insertion (2.502 ns) and skew (0.551 ns) meet their limits, but `row0.macro` is clocked 0.006 ns after its earliest interface register, outside the lead of 0 to 0.25 ns. That row stands in signoff/pending, and `make signoff` exits with an error. Setup is thinner than in release 1.2 (+0.016 against +0.183 ns), and the workload draws 91.5 mW.
+**Release 1.3** is the build of run 38 ([runs/run38_signoff.rst](runs/run38_signoff.rst)). It mends two decoding faults: a row-skip bit of 1 in a Norm-6 residual row with no columns made the bitplane decoder read 128 flag bits, and a configuration that loaded while the last Cr rows of a picture that stopped early were still in flight made the overlap unit send Cr row 7 as a one-word group. The bench's `edges` run has two new cases for them, which fail on release 1.2's RTL. The own clock tree check now reads the slow corner with sign-off's capacitance scaling (1.12), at which release 1.2's flow left the skew over its limit, and the ECO rounds size early clock subtrees down (doc/flow.rst, section Second ECO round). `make signoff` ended **`SIGNOFF PASS`** (28 passed; [runs/run38_signoff.txt](runs/run38_signoff.txt)) and `signoff run signoff/vdec.toml --release` on the same build ended **`SIGNOFF PASS`** (29 passed, `record` among them; [runs/run38_release.txt](runs/run38_release.txt)), with the same figures. Every own check passed but the clock tree check ([runs/run38_own_checks.txt](runs/run38_own_checks.txt)): `clk_core` insertion (2.502 ns) and skew (0.551 ns) meet their limits, but `row0.macro` is clocked 0.006 ns after its earliest interface register, outside the lead of 0 to 0.25 ns. That row stands in signoff/pending, and `make signoff` exits with an error. Setup is thinner than in release 1.2 (+0.016 against +0.183 ns), and the workload draws 91.5 mW.
 
 **Release 1.2** is the build of run 36: `make signoff` in a clean clone of commit 7c23ddc, `SIGNOFF PASS` in it and in the release run, every own check passing as the check then read (nominal capacitance: `clk_core` skew 0.580 ns, which the run's third ECO round read as 0.603 ns with the capacitance scaled), at 90.9 mW; its records are in [runs/run36_signoff.rst](runs/run36_signoff.rst).
 
@@ -82,7 +82,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-tests, signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and global placement with the floorplan check, and signoff's early run on the globally placed database. A clean clone of a417e43 with an empty HOME ran it in 619 s (10 minutes) on 8 threads beside other runs, with `lock` not applicable there because nothing beside the clone held the locked limits.
+It runs the model's self-tests, signoff's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and global placement with the floorplan check, and signoff's early run on the globally placed database. A clean clone of 0b1a8a6 with an empty HOME ran it in 509 s (8.5 minutes) on 8 threads beside other runs, with `lock` not applicable there because nothing beside the clone held the locked limits.
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/vdec.toml --record` in full into `build/signoff/vdec/` (writing runs/signoff.csv) and then the project's own checks (`make own-checks`). Every stage runs on 8 threads (`FLOW_THREADS` in flow/flow.mk), and the sign-off run with `-j 8`. In run 36, on a 15-core machine that also built run 37 at low priority until 05:14 UTC, the stages took 3 minutes to placement, 3 for the clock trees, 5 for global routing, 58 for detailed routing, 73, 92 and 71 for the three ECO rounds, and about 8 for the final database, GDS and views; the sign-off run took 23 minutes and the own checks about 5 minutes more, about 5 hours 40 minutes for `make signoff` in all. Run 24, release 1.1, took 3 hours 25 minutes on an otherwise idle machine. In run 38 detailed routing took 57 minutes and the three ECO rounds 74, 81 and 71, beside the bench, CI and probes on up to 8 further threads. It ends with an error while any own check fails. `make stage-power STAGE_DB=build/vdec/4_cts.odb` gives the workload's power by class on a stage's database (netlist simulation of the bench's workload run, typical corner), and `make gating-equiv` proves the gated RTL equal to release 1.1's with every clock gate as a wire. `make cases` regenerates the bench cases from the model, the flow runs stage by stage (`make synth floorplan global_place place cts global_route detailed_route eco eco_size eco_electrical final gds views`), and doc/flow.rst describes every stage and check.
 
